@@ -4,6 +4,9 @@ BACKEND_THREADS := 8
 # Set to 1 when the routed database has violations for flow/eco.tcl to mend
 ECO ?= 0
 
+# Set to 1 to route a design whose timing at global route is not near closure, to measure it
+ROUTE_MISSED_TIMING ?= 0
+
 BACKEND_ENV = RESULTS_DIR=$(FLOW_RESULTS) PLATFORM_DIR=$(ASAP7_DIR) NUM_CORES=$(BACKEND_THREADS) \
               TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
               SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
@@ -41,10 +44,10 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 # ROUTING
 $(STAMPS)/route.sha256: $(STAMPS)/cts.sha256 backend-stamps-force
-	$(call backend_stamp,$(STAMPS)/cts.sha256 flow/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call backend_stamp,$(STAMPS)/cts.sha256 flow/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_MISSED_TIMING))
 
 $(FLOW_RESULTS)/5_2_route.odb: $(STAMPS)/route.sha256 | $(FLOW_RESULTS)/4_cts.odb
-	$(call run_backend,route,5_route)
+	$(call run_backend,route,5_route,ROUTE_MISSED_TIMING=$(ROUTE_MISSED_TIMING))
 
 route: $(FLOW_RESULTS)/5_2_route.odb
 

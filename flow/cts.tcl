@@ -202,8 +202,14 @@ dict for {x pins} $column_pins {
         add_buffer [lindex $tree_cells 0] $column_net [list $pin] [location_of $pin] clk_macro_leaf
     }
 }
-detailed_placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPEATERS
+# The trunk and branch wires run up to 150 um. Left alone, their delay at global route came out
+# 100 ps or more off the placement estimate that the balance below rests on.
+repair_clock_nets -max_wire_length 40
+detailed_placement
 estimate_parasitics -placement
 
 # GROUP BALANCE

@@ -53,10 +53,12 @@ set east_center [expr {($column_b_right + [$core xMax]) / 2}]
 # and east pins alternate between M4 and M6, so neighbours on one layer stand
 # two steps apart. Every pin reaches 0.4 um into the die.
 set pin_order {}
+set edge_count [dict create west 0 east 0 south 0]
 set pin_length [expr {2 * $dbu / 5}]
 
 proc place_edge {edge names layers first last} {
   upvar pin_order pin_order
+  upvar edge_count edge_count
   upvar pin_length pin_length
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -82,8 +84,9 @@ proc place_edge {edge names layers first last} {
     }
     place_pin -pin_name $name -layer [$layer getName] -location [list [um $x] [um $y]] -pin_size $size
     set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    lappend pin_order [list $edge $index [$layer getName] $name \
+    lappend pin_order [list $edge [dict get $edge_count $edge] [$layer getName] $name \
       [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    dict incr edge_count $edge
   }
 }
 
@@ -148,7 +151,7 @@ if {$placed ne $all} {
   error "ports placed [llength $placed] of [llength $all]"
 }
 set order_file [open $::env(RESULTS_DIR)/pin_order.txt w]
-puts $order_file "# edge order layer port x_um y_um"
+puts $order_file "# edge order layer port x_um y_um (order runs north to south, and west to east on the south edge)"
 foreach entry $pin_order {
   puts $order_file [join $entry "\t"]
 }

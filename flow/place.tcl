@@ -35,8 +35,8 @@ set reports $::env(RESULTS_DIR)/reports
 # GLOBAL PLACEMENT
 # Ports get BUFx2 buffers. Left to itself the tool picks a hold buffer.
 # Placement is timing-driven with twice the stock share of weighted nets, to
-# keep the one-cycle match loop short. Routability mode took half of the
-# placement time here and left the congestion estimate where it was.
+# keep the one-cycle match loop short. Routability mode made both the timing
+# and the congestion estimate worse here.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 global_placement -timing_driven -timing_driven_nets_percentage 20 -timing_driven_net_weight_max 5 \
   -density $::env(PLACE_DENSITY)
@@ -96,10 +96,10 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >
 report_checks -path_delay min -corner fast -digits 1 >> $reports/3_place_timing.rpt
 check_setup -verbose >> $reports/3_place_timing.rpt
 
-# Worst setup path of each class, at the slow corner.
+# Worst setup path of each class at the slow corner
 set banks [get_cells -filter "ref_name == fakeram7_64x256" *]
 set directories [get_cells -filter "ref_name == fakeregfile_128x64" *]
-set path_file [open $reports/3_place_paths.rpt w]
+file delete $reports/3_place_paths.rpt
 foreach {class from to} [list \
   "bank to register" $banks {} \
   "register to bank" {} $banks \
@@ -114,12 +114,11 @@ foreach {class from to} [list \
   if {$to ne ""} {
     lappend args -to $to
   }
+  set path_file [open $reports/3_place_paths.rpt a]
   puts $path_file "PATH CLASS $class"
   close $path_file
   report_checks -path_delay max -corner slow {*}$args -digits 1 -format end >> $reports/3_place_paths.rpt
-  set path_file [open $reports/3_place_paths.rpt a]
 }
-close $path_file
 puts "TIMING slow corner setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps"
 
 write_db $::env(RESULTS_DIR)/3_place.odb

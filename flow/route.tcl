@@ -116,10 +116,67 @@ if {$overflow > 0} {
     error "global route leaves $overflow overflowing gcells, see $reports/5_1_congestion.rpt"
 }
 
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The tree stage balanced its register groups on placement estimates. The routed clock wires
+# move the groups apart again, so the earlier ones get delay buffers ahead of their entry until
+# they come within 15 ps of the latest one, as there.
+proc mean_arrival {pins side} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_${side}_rise]}] }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc entry_of {pin} {
+    while {1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} { return "" }
+        set inst [$driver instance]
+        if {[string match clk_*_entry* [get_full_name $inst]]} { return [get_full_name $inst] }
+        set pin ""
+        foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+            if {[llength [get_property $input clocks]]} { set pin $input }
+        }
+        if {$pin eq ""} { return "" }
+    }
+}
+
+estimate_parasitics -global_routing
+set group_registers [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict lappend group_registers [entry_of $pin] $pin
+}
+if {[dict exists $group_registers ""] || [dict size $group_registers] < 2} {
+    error "the registers do not hang on the tree stage's group entries"
+}
+set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set report [open $reports/5_1_clock_balance.rpt w]
+puts $report "group means on global routes (ps, late at the slow corner), before: $means"
+for {set round 0} {$round < 8} {incr round} {
+    set early [dict filter $means script {entry mean} { expr {$latest - $mean >= 15.0} }]
+    if {![dict size $early]} break
+    global_route -start_incremental
+    dict for {entry mean} $early {
+        set input [get_pins -of_objects [get_cells $entry] -filter "direction == input"]
+        set box [[sta::sta_to_db_pin $input] getBBox]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $input -buffer_name clk_delay -net_name clk_delay_net \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
+}
+puts $report "after: $means"
+close $report
+
 # REPAIR ON GLOBAL ROUTES
+# Setup is left to the tree stage and to the ECO on extracted parasitics. On global-route
+# parasitics every setup move reroutes its nets, so that a pass over 80,000 cells took hours,
+# and those parasitics read slower than the extracted ones.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
@@ -138,10 +195,11 @@ close $report
 puts [exec cat $reports/5_1_timing.rpt]
 write_db $results/5_1_grt.odb
 
-# Detailed routing starts only when the global routes leave timing nearly met
+# Detailed routing starts only when the global routes leave timing nearly met, unless the
+# run is asked to route a database that misses timing so that its figures can be measured
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
-if {$setup_wns < -25.0 || $hold_wns < -10.0} {
+if {($setup_wns < -25.0 || $hold_wns < -10.0) && $::env(ROUTE_MISSED_TIMING) != 1} {
     error "timing is not near closure at global route (setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps)"
 }
 

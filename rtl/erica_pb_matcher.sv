@@ -33,6 +33,7 @@ module erica_pb_matcher
   logic [7:0]       handle [PORTS];
   logic [3:0]       group  [PORTS];
   logic [2:0]       count  [PORTS];
+  logic [PORTS-1:0] empty;
   logic [3:0]       bank   [PORTS][2];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_fields
@@ -45,6 +46,7 @@ module erica_pb_matcher
     assign handle[port]     = candidate[port].handle;
     assign group[port]      = candidate[port].group;
     assign count[port]      = candidate[port].count;
+    assign empty[port]      = candidate[port].empty;
     assign bank[port][0]    = read_bank(candidate[port].location, 1'b0);
     assign bank[port][1]    = read_bank(candidate[port].location, 1'b1);
   end
@@ -304,8 +306,9 @@ module erica_pb_matcher
     end
     granted = needs_bank & chosen;
 
-    // A normal group whose leader gets no data has no reads left and needs no bank.
-    group_leaves = ~needs_bank | chosen | (normal & ~wants_data);
+    // A normal group whose leader gets no data has no reads left and needs no
+    // bank. A leader gets data while its count is above zero.
+    group_leaves = ~needs_bank | chosen | (normal & empty);
 
     for (int port = 0; port < PORTS; port++) begin
       leave[port]         = 1'b0;

@@ -46,6 +46,7 @@ package erica_pb_pkg;
     logic       copy;      // the only copy a retry may read
     logic [3:0] group;     // ports of a retry group
     logic [2:0] count;     // reservation count of the handle, normal requests
+    logic       empty;     // the count is zero
     logic       late;      // can no longer be answered seven cycles after acceptance
   } candidate_t;
 

@@ -270,21 +270,31 @@ module erica_pb_read_port
     match_new    <= match_free;
   end
 
+  // Whether the count is zero is found apart from its value, from a zero flag
+  // for each source, because the match needs it early to let a group go.
+  logic match_empty;
+
   always_comb begin
     logic       any_taken;
+    logic       taken_left;
     logic [2:0] taken_value;
     any_taken   = 1'b0;
+    taken_left  = 1'b0;
     taken_value = '0;
     for (int port = 0; port < PORTS; port++) begin
       any_taken   = any_taken | (taken_hit[port] & taken_valid[port]);
+      taken_left  = taken_left | (taken_hit[port] & taken_valid[port] & (taken_count[port] != 3'd0));
       taken_value = taken_value | ({3{taken_hit[port] & taken_valid[port]}} & taken_count[port]);
     end
     if (set_hit && write_set.valid) begin
       match_count = write_set.count;
+      match_empty = write_set.count == 3'd0;
     end else if (any_taken) begin
       match_count = taken_value;
+      match_empty = ~taken_left;
     end else begin
       match_count = match.count;
+      match_empty = match.count == 3'd0;
     end
   end
 
@@ -438,35 +448,109 @@ module erica_pb_read_port
   end
 
   // CANDIDATE
-  always_comb begin
-    candidate = '0;
-    if (from_retry) begin
-      candidate.valid    = 1'b1;
-      candidate.kind     = KIND_RETRY;
-      candidate.handle   = retry.handle;
-      candidate.location = retry.location;
-      candidate.copy     = retry.copy;
-      candidate.group    = retry.group;
-      candidate.late     = 1'b1;
-    end else if (from_replay) begin
-      candidate.valid    = 1'b1;
-      candidate.kind     = KIND_RESERVED;
-      if (replay_error[replay_send[1:0]]) begin
-        candidate.kind = KIND_DEAD;
-      end
-      candidate.handle   = replay_handle[replay_send[1:0]];
-      candidate.location = replay_location[replay_send[1:0]];
-      candidate.late     = 1'b1;
+  // The candidate for the next match is registered, so that the match loop
+  // starts from flops instead of from the choice between the retry, replay and
+  // match registers. It is worked out from their next state. A replay entry
+  // written in this cycle is never offered next cycle, since replays are only
+  // sent again after a retry, which comes first.
+  function automatic candidate_t offer(logic from_retry_reg, logic from_replay_reg, retry_record_t retry_reg,
+                                       logic replay_dead, logic [7:0] replay_handle_reg,
+                                       location_t replay_location_reg, logic match_valid,
+                                       logic match_dead, logic match_late, logic [7:0] match_handle_reg,
+                                       location_t match_location_reg);
+    candidate_t result;
+    result = '0;
+    if (from_retry_reg) begin
+      result.valid    = 1'b1;
+      result.kind     = KIND_RETRY;
+      result.handle   = retry_reg.handle;
+      result.location = retry_reg.location;
+      result.copy     = retry_reg.copy;
+      result.group    = retry_reg.group;
+      result.late     = 1'b1;
+    end else if (from_replay_reg) begin
+      result.valid    = 1'b1;
+      result.kind     = replay_dead ? KIND_DEAD : KIND_RESERVED;
+      result.handle   = replay_handle_reg;
+      result.location = replay_location_reg;
+      result.late     = 1'b1;
     end else begin
-      candidate.valid    = match.valid;
-      candidate.kind     = KIND_NORMAL;
-      if (match.dead) begin
-        candidate.kind = KIND_DEAD;
-      end
-      candidate.handle   = match_handle;
-      candidate.location = match_location;
-      candidate.count    = match_count;
-      candidate.late     = match.late;
+      result.valid    = match_valid;
+      result.kind     = match_dead ? KIND_DEAD : KIND_NORMAL;
+      result.handle   = match_handle_reg;
+      result.location = match_location_reg;
+      result.late     = match_late;
+    end
+    return result;
+  endfunction
+
+  // Both outcomes of the match are worked out ahead, and leave picks one.
+  retry_record_t retry_next;
+  logic          held_dead;
+  candidate_t    candidate_if_held;
+  candidate_t    candidate_if_left;
+  candidate_t    candidate_next;
+  candidate_t    offered;
+
+  assign retry_next = retry_in.valid ? retry_in : retry;
+  assign held_dead  = match.dead | reused(match_handle) | (match_count == 3'd0);
+
+  always_comb begin
+    logic [1:0] replay_index;
+    logic       loads;
+    replay_index      = replay_send[1:0];
+    loads             = ~match.valid;
+    candidate_if_held = offer(retry_in.valid | retry.valid,
+                              ~(retry_in.valid | retry.valid) & (waiting_if_held != 3'd0), retry_next,
+                              replay_error[replay_index], replay_handle[replay_index],
+                              replay_location[replay_index],
+                              loads ? locate.valid : match.valid,
+                              loads ? arriving_dead : held_dead,
+                              loads ? locate.late : 1'b1,
+                              loads ? locate.handle : match_handle,
+                              loads ? arriving_location : match_location);
+
+    replay_index      = replay_send[1:0] + {1'b0, ~retry.valid};
+    loads             = ~match.valid | from_match;
+    candidate_if_left = offer(retry_in.valid, ~retry_in.valid & (waiting_if_left != 3'd0), retry_next,
+                              replay_error[replay_index], replay_handle[replay_index],
+                              replay_location[replay_index],
+                              loads ? locate.valid : match.valid,
+                              loads ? arriving_dead : held_dead,
+                              loads ? locate.late : 1'b1,
+                              loads ? locate.handle : match_handle,
+                              loads ? arriving_location : match_location);
+
+    candidate_next = leave ? candidate_if_left : candidate_if_held;
+  end
+
+  always_ff @(posedge clk) begin
+    offered <= candidate_next;
+    if (!rst_n) begin
+      offered.valid <= 1'b0;
+    end
+  end
+
+  // Only the fields that start the match loop come from the register. The
+  // others, and the count with its zero flag, which depend on the last match,
+  // are selected here.
+  candidate_t selected;
+
+  assign selected = offer(from_retry, from_replay, retry, replay_error[replay_send[1:0]],
+                          replay_handle[replay_send[1:0]], replay_location[replay_send[1:0]], match.valid,
+                          match.dead, match.late, match_handle, match_location);
+
+  always_comb begin
+    candidate                 = selected;
+    candidate.valid           = offered.valid;
+    candidate.kind            = offered.kind;
+    candidate.copy            = offered.copy;
+    candidate.group           = offered.group;
+    candidate.location.bank_a = offered.location.bank_a;
+    candidate.location.bank_b = offered.location.bank_b;
+    if (from_match) begin
+      candidate.count = match_count;
+      candidate.empty = match_empty;
     end
   end
 
@@ -485,5 +569,12 @@ module erica_pb_read_port
 
   assert property (@(posedge clk) disable iff (!rst_n) replay_ready == (replay_send != replay_tail))
     else $error("replay flag out of step");
+
+  assert property (@(posedge clk) disable iff (!rst_n) match_empty == (match_count == 3'd0))
+    else $error("zero flag and count disagree");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (offered.valid == selected.valid) && (!selected.valid || offered == selected))
+    else $error("registered candidate out of step");
 
 endmodule
