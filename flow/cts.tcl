@@ -215,7 +215,8 @@ estimate_parasitics -placement
 # GROUP BALANCE
 # Each group's tree is built alone, so the earlier groups get delay buffers ahead of their entry
 # until they come within 15 ps of the latest one. A register belongs to the entry that its clock
-# path passes.
+# path passes. A group under a clock gate can start 500 ps early, so each round adds as many
+# buffers as the gap needs at the last round's delay per buffer.
 set entry_names [lmap entry [dict values $entries] { get_full_name $entry }]
 proc entry_of {pin} {
     while {1} {
@@ -241,20 +242,34 @@ if {[dict exists $group_registers ""]} {
     error "[llength [dict get $group_registers {}]] registers are not below a group entry"
 }
 set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-for {set round 0} {$round < 12} {incr round} {
+set step 25.0
+for {set round 0} {$round < 8} {incr round} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
     puts "group means (ps, slow): [dict map {entry mean} $means { format %.1f $mean }]"
-    set added 0
+    set added [dict create]
     dict for {entry mean} $means {
         if {$latest - $mean < 15.0} continue
-        set input [get_pins -of_objects [get_cells $entry] -filter "direction == input"]
-        add_buffer $delay_cell [get_nets -of_objects $input] $input [location_of $input] clk_delay
-        incr added
+        set count [expr {max(1, round(($latest - $mean) / $step))}]
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            set input [get_pins -of_objects [get_cells $entry] -filter "direction == input"]
+            add_buffer $delay_cell [get_nets -of_objects $input] $input [location_of $input] clk_delay
+        }
+        dict set added $entry $count
     }
-    if {!$added} break
+    if {![dict size $added]} break
     detailed_placement
     estimate_parasitics -placement
+    set before $means
     set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
+    set delays {}
+    dict for {entry count} $added {
+        lappend delays [expr {([dict get $means $entry] - [dict get $before $entry]) / $count}]
+    }
+    set step [expr {max(5.0, [tcl::mathfunc::min {*}$delays])}]
+}
+if {[tcl::mathfunc::max {*}[dict values $means]] - [tcl::mathfunc::min {*}[dict values $means]] >= 15.0} {
+    puts "group means (ps, slow): [dict map {entry mean} $means { format %.1f $mean }]"
+    puts "WARNING: the register groups still spread over 15 ps"
 }
 
 # MACRO LEAD
