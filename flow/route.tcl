@@ -140,6 +140,9 @@ proc entry_of {pin} {
     }
 }
 
+# insert_buffer legalises each new buffer, which stops with a floating point exception
+# until the detailed placer has seen the rows in this session
+detailed_placement
 estimate_parasitics -global_routing
 set group_registers [dict create]
 foreach pin [all_registers -clock core_clk -clock_pins] {
