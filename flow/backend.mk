@@ -29,7 +29,7 @@ define backend_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-.PHONY: cts route eco finish report signoff-run backend-stamps-force
+.PHONY: cts route eco finish report backend-stamps-force
 backend-stamps-force:
 
 # CLOCK TREES AND REPAIR
@@ -75,11 +75,3 @@ finish: $(FLOW_RESULTS)/final.odb
 
 report: $(FLOW_RESULTS)/final.odb
 	$(call run_backend,report,6_report,REPORT_STAGE=final)
-
-# FULL SIGN-OFF
-# Every stage from synthesis is redone when its inputs changed, then sign-off and the
-# project's own checks run. A sign-off verdict other than PASS still lets the own checks run.
-signoff-run: finish
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=$$?; \
-	$(MAKE) own-checks; \
-	exit $${status:-0}

@@ -119,8 +119,12 @@ def check_outline(targets, report, failures):
     start = (float(areas["netlist"]) + float(areas["macros"])) / core_area
     if start > outline["start_utilization_max"] + outline["utilization_tolerance"]:
         failures.append(f"outline: start utilization {start:.3f} is above {outline['start_utilization_max']}")
+    placed = ""
+    if "placed_cells" in areas:
+        placed = (float(areas["placed_cells"]) + float(areas["placed_macros"])) / core_area
+        placed = f", placed utilization {placed:.3f} without fill"
     print(f"outline          {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, ratio {ratio:.3f}, "
-          f"start utilization {start:.3f}")
+          f"start utilization {start:.3f}{placed}")
     return die, core
 
 
@@ -234,9 +238,24 @@ def check_pins(targets, report, die, failures):
     print(f"pins             {len(pins)} pins, {len(east)} on the east edge")
 
 
-def check_routing(targets, report, settings_files, failures):
+def check_routing(targets, report, settings_files, routed, failures):
     low = layer_number(targets["routing"]["min_layer"])
     high = layer_number(targets["routing"]["max_layer"])
+    measured = report["routing"].get("signal_layers")
+    if routed and (not measured or not report["routing"].get("routed_nets")):
+        failures.append("routing: the layout has no signal wires to measure")
+    used = []
+    for layer, use in (measured or {}).items():
+        if float(use["wire_um"]) == 0 and int(use["vias"]) == 0:
+            continue
+        used.append(layer)
+        if not low <= layer_number(layer) <= high:
+            failures.append(f"routing: signal nets use {layer} ({float(use['wire_um']):.1f} um of wire, "
+                            f"{use['vias']} via ends), outside {targets['routing']['min_layer']} to "
+                            f"{targets['routing']['max_layer']}")
+    if measured is not None:
+        print(f"wires            {report['routing'].get('routed_nets', 0)} routed nets, signal wires on "
+              f"{' '.join(used) or 'no layer'}")
     ranges = [("report", report["routing"]["min_layer"], report["routing"]["max_layer"])]
     for path in settings_files:
         settings = read_settings(path)
@@ -275,6 +294,10 @@ def check_scan(targets, report, kinds, failures):
                 failures.append(f"scan: chain {index} names {name}, which is not a flop of the design")
             elif flops[name]["clock"] != wanted[index]["clock"]:
                 failures.append(f"scan: {name} in chain {index} is clocked by {flops[name]['clock']}")
+        if chain.get("ends_on_port") is False:
+            failures.append(f"scan: chain {index} does not end alone on scan_out[{index}]")
+        if chain.get("listed") is False:
+            failures.append(f"scan: chain {index} in the layout differs from the chain list")
         if matches(members[-1], rules["synchronizer_first_stages"]):
             failures.append(f"scan: chain {index} ends on {members[-1]}, the first stage of a synchronizer")
     plain = 0
@@ -295,11 +318,12 @@ def check_scan(targets, report, kinds, failures):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed design's report to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed or routed design's report to the floorplan and scan targets.")
     parser.add_argument("targets", help="flow/floorplan_targets.json")
-    parser.add_argument("report", help="the JSON report dumped after placement")
+    parser.add_argument("report", help="the JSON report written at placement or by flow/final_checks.tcl")
     parser.add_argument("--cells", default="build/flow/cell_list/cells.tsv", help="cell list catalogue")
     parser.add_argument("--settings", action="append", default=[], help="make-style settings file to hold too")
+    parser.add_argument("--routed", action="store_true", help="the report is of a routed layout, whose wires are measured")
     arguments = parser.parse_args()
 
     failures = []
@@ -312,7 +336,7 @@ def main():
         die, core = check_outline(targets, report, failures)
         check_macros(targets, report, core, failures)
         check_pins(targets, report, die, failures)
-        check_routing(targets, report, arguments.settings, failures)
+        check_routing(targets, report, arguments.settings, arguments.routed, failures)
         check_scan(targets, report, kinds, failures)
     except (OSError, KeyError, TypeError, ValueError, IndexError, ReportError) as error:
         print(f"check_floorplan: cannot check {arguments.report}: {type(error).__name__} {error}", file=sys.stderr)

@@ -22,7 +22,9 @@ for line in open(sys.argv[1]):
     lengths[chain] += 1
 if min(lengths) == 0 or max(lengths) > 2000:
     sys.exit(f"SCAN FAIL: chain lengths {lengths}")
+# The stream runs 256 bits past the longest chain, which every chain then compares.
 with open(sys.argv[2], "w") as header:
+    header.write(f"localparam integer CYCLES = {max(lengths) + 256};\n")
     header.write("integer CHAIN_LENGTH [0:7];\ninitial begin\n")
     for chain, length in enumerate(lengths):
         header.write(f"  CHAIN_LENGTH[{chain}] = {length};\n")
@@ -32,10 +34,17 @@ PY
 
 # SIMULATION
 sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
+
+# Flop and latch outputs get a 10 ps delay in a copy of the kit's models. The models have no
+# delays, so a flop behind a deeper clock tree branch would otherwise sample the new value
+# of a flop ahead of it in the same time step.
+sed -E 's/^(\s*buf) \((Q|QN),/\1 #0.01 (\2,/' "$cells"/asap7sc7p5t_SEQ_RVT_TT_*.v > "$out/sequential_cells.v"
+grep -q 'buf #0.01 (QN,' "$out/sequential_cells.v" || { echo "SCAN FAIL: no flop output delay in the cell models"; exit 1; }
+cell_models=("$out/sequential_cells.v" "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v)
 iverilog -g2012 -I "$out" -o "$out/scan.vvp" -s scan_shift_tb \
     "$root/scripts/scan_shift_tb.v" "$out/netlist.v" \
     "$root/macros/fakeram7_64x256.sv" "$root/macros/fakeregfile_128x64.sv" \
-    "$cells"/asap7sc7p5t_*_RVT_TT_*.v > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "SCAN FAIL: compile"; exit 1; }
+    "${cell_models[@]}" > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; echo "SCAN FAIL: compile"; exit 1; }
 timeout 1800 vvp -n "$out/scan.vvp" > "$out/run.log" 2>&1 || { tail -20 "$out/run.log"; echo "SCAN FAIL: simulation"; exit 1; }
 grep -E "^SCAN" "$out/run.log"
 grep -qx "SCAN PASS" "$out/run.log"

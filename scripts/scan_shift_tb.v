@@ -2,9 +2,7 @@
 `timescale 1ps/1ps
 module scan_shift_tb;
 
-  `include "scan_lengths.vh"   // CHAIN_LENGTH[0:7], written from the chain list
-
-  localparam integer CYCLES = 2200;
+  `include "scan_lengths.vh"   // CYCLES and CHAIN_LENGTH[0:7], written from the chain list
 
   reg clk = 1'b0;
   always #5000 clk = ~clk;
