@@ -172,7 +172,47 @@ for {set round 0} {$round < 8} {incr round} {
     set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
 }
 puts $report "after: $means"
+
+# MACRO LEAD ON GLOBAL ROUTES
+# The balance above makes the registers later and leaves the macro branch where it was, which
+# widened the branch's lead at the fast corner from 92 to about 190 ps and opened hold misses of
+# 178 ps on the bank read paths. The branch gets delay buffers ahead of its trunk until it leads
+# the registers by 50 to 65 ps at the fast corner again, as the tree stage leaves it.
+set registers [concat {*}[dict values $group_registers]]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend macro_clock_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input && is_clock"]
+}
+proc macro_lead {} {
+    return [expr {[mean_arrival $::registers min] - [mean_arrival $::macro_clock_pins min]}]
+}
+set macro_trunk [get_cells clk_macro_trunk*]
+if {[llength $macro_trunk] != 1} { error "no single macro trunk buffer" }
+set lead [macro_lead]
+puts $report [format "macro lead at the fast corner before: %.1f ps" $lead]
+set step 13.0
+for {set round 0} {$round < 8 && $lead > 65.0} {incr round} {
+    set count [expr {max(1, round(($lead - 57.0) / $step))}]
+    global_route -start_incremental
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        set input [get_pins -of_objects $macro_trunk -filter "direction == input"]
+        set box [[sta::sta_to_db_pin $input] getBBox]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $input -buffer_name clk_delay -net_name clk_delay_net \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set before $lead
+    set lead [macro_lead]
+    set step [expr {max(3.0, ($before - $lead) / $count)}]
+}
+puts $report [format "macro lead at the fast corner after: %.1f ps" $lead]
 close $report
+if {$lead < 45.0 || $lead > 80.0} {
+    puts "WARNING: the macro branch leads the registers by [format %.1f $lead] ps at the fast corner after global routing"
+}
 
 # REPAIR ON GLOBAL ROUTES
 # Setup is left to the tree stage and to the ECO on extracted parasitics. On global-route
