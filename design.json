@@ -68,7 +68,8 @@
       "+test=fill",
       "+test=core_reset",
       "+test=ring",
-      "+test=dircollide"
+      "+test=dircollide",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

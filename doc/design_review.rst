@@ -2,7 +2,7 @@
 Design review
 ===================
 
-The design was reviewed from the requirements and the specification alone, before any design work, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R15 came from that review. R16 to R21 came from the same kind of review of the refined specification while the RTL was being written, and are recorded here in the same form. Each finding has the case that fails, its severity, the fix and the test or run that covers it. Testbench runs are named as in the specification (Verification), and ``make model`` runs the Murphi models.
+The design was reviewed from the requirements and the specification alone, before any design work, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R15 came from that review. R16 to R21 came from the same kind of review of the refined specification while the RTL was being written, and are recorded here in the same form. R22 to R25 came from a second review of the plan after the RTL had passed its testbench. Each was run as a directed test on the RTL, none needed an RTL change, and the specification now states the rule that each depends on. Each finding has the case that fails, its severity, the fix and the test or run that covers it. Testbench runs are named as in the specification (Verification), and ``make model`` runs the Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,25 @@ The design was reviewed from the requirements and the specification alone, befor
      - serious
      - The write's two banks are chosen one cycle ahead and registered, and reads other than retries keep off them. Reads lose more often, and the served share is measured again.
      - ``workload``, ``fill``, placed timing at the slow corner
+   * - R22
+     - Handles 5, 6 and 7 are free in cycle 9, so the precomputed pair for cycle 10 is (5, 6). Handle 2 leaves the quarantine at the end of cycle 9, which makes the pair for cycle 11 (2, 5). The write in cycle 10 takes 5. If the write in cycle 11 took the second because the previous write took the first, it would get 5 again and overwrite the first cell's directory entry and counts. A row freed below the taken one in a bank would put two live cells in one row in the same way.
+     - serious
+     - None needed. A write takes the second only when the first equals the handle or row actually taken in the previous cycle, so the write in cycle 11 takes 2. The specification now gives the reason for that compare.
+     - ``lowfree`` (in ``review``), also seen to fail on an RTL that takes the second whenever the first is not above the last taken handle or row
+   * - R23
+     - A ring reset lands while a ring write is in the handshake. If it also cleared the node's address, write flag and data registers, the core, which sees the request for about two more core cycles, could sample zeros or a mix of old and cleared bits and write a register or value that was never sent, for example INJECT with both copies armed.
+     - serious
+     - None needed. The node's address, write flag and write-data registers have no reset and load only while the request and the synchronized acknowledge are both low. The specification now says that such an access takes effect as sent or not at all.
+     - ``ring_abort`` (in ``review``), at the stated core clock and at 3 ns, where the core first samples the request after the reset has acted. It is seen to fail when the address and data registers are reset
+   * - R24
+     - A write frame to slice 3 of 16 arrives there with hop count 0 and is taken. If it left with hop count 0, slices 4 to 15 would each take it again, repeat the write and replace its status. A testbench with one slice cannot show this.
+     - serious
+     - None needed. Every forwarded frame is decremented modulo 16, the taken one included, so it leaves with 15 and passes the other 15 slices untouched. The interface now limits the ring to 16 nodes that count hops.
+     - ``answered`` (in ``review``), which feeds a taken frame back to the slice fifteen times as the next slices see it. It is seen to fail when a taken frame keeps hop count 0
+   * - R25
+     - Handle h has fanout 1. Port 0's read is accepted in cycle 0 and an excess read on port 1 in cycle 1. With a single count that completions clear, port 1 still sees 1 at its match in cycle 4, port 0's completion clears the count only in cycle 8, and port 1's response leaves in cycle 8 without the ``rd1_resp_error`` that it needs.
+     - serious
+     - None needed, as R16 already fixed it. The reservation count is read at lookup and corrected for every later match of the handle, so port 0's match in cycle 3 leaves it at zero and port 1 is refused at its own match in cycle 4, with the error in its normal response cycle. The specification now says where the count is read.
+     - ``excess`` (in ``review``), ``overread``. ``excess`` is seen to fail when the match ignores the count update of the previous match
 
 The review also worked through the following and found them sound: the seven-cycle latency, write-then-read ordering, bank sharing between the reads and the write in one match, freeing after the last read, the macro and outline areas, pin counts per edge, port budgets and IR drop. A behavioural model of the matcher and allocator, which is not part of the project, served 99.7 to 99.98% of reads in the cycle presented at 7 and 8 banks and accepted 99.2 to 100% of writes. The ``workload`` run measures both figures again.

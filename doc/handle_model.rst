@@ -70,7 +70,7 @@ Findings
 No quarantine is needed
 -----------------------
 
-With two counts the least quarantine that the models show safe is zero cycles. The pipeline model passes with ``QUARANTINE`` at 0 (3,350,968 states), 2 (3,706,216 states) and 6, and ``make model`` runs it at 6, the depth that the RTL has. Every read that passed the zero check holds the completion count above zero until it and any retry have completed, so the rows can be written again as soon as the count reaches zero. With a zero quarantine the freed handle is in the map in the cycle after the count update and can be taken by a write one cycle later. The message model delivers the quarantine expiry at any time, including at once, and finds no fault.
+With two counts the least quarantine that the models show safe is zero cycles. The pipeline model passes with ``QUARANTINE`` at 0 (3,350,968 states), 2 (3,706,216 states) and 6, and ``make model`` runs it at 6. Counted the same way, the RTL's depth is 7, because it finds the release a cycle after the count update, so the RTL has one cycle more margin than the model checks. Every read that passed the zero check holds the completion count above zero until it and any retry have completed, so the rows can be written again as soon as the count reaches zero. With a zero quarantine the freed handle is in the map in the cycle after the count update and can be taken by a write one cycle later. The message model delivers the quarantine expiry at any time, including at once, and finds no fault.
 
 The completion count never finds fewer reads than a completion carries, in either model. The saturation at zero and the late protocol error of the one-count scheme are therefore not needed, though the RTL may keep an assertion there.
 
@@ -173,7 +173,7 @@ Where the RTL differs
 
 The decisions above were compared with ``spec.rst`` and the RTL for the points below. The cases above have not each been matched to a testbench run.
 
-* Stale reads, the candidate rule and the quarantine depth are the same in the models and the RTL. The RTL takes the second candidate when the first equals the handle (or row) it has just taken, in ``erica_pb_alloc.sv``, which is the rule that holds.
+* Stale reads and the candidate rule are the same in the models and the RTL. The RTL's quarantine is one cycle longer than the model's 6 cycles (see No quarantine is needed). The RTL takes the second candidate when the first equals the handle (or row) it has just taken, in ``erica_pb_alloc.sv``, which is the rule that holds.
 * The RTL chooses the write's two banks one cycle ahead of the match (review R21) and keeps every read except a retry off them. The pipeline model places a write with a forced bank before the reads and any other write after them. With two banks both are forced at every write, so in the model's configuration both place the write on both banks ahead of the reads, and the difference is not exercised.
 * The RTL ranks retries in port order, turns its new-group pointer every cycle and ranks replayed requests with the groups that lost. The model turns its pointer only in a cycle in which a group loses, breaks a tie between retries by that pointer, and ranks a replayed request like a new one unless it lost. This changes which request waits, not what the checks cover, but the bounds in the deadlock check belong to the model's order.
-* The RTL keeps every matched request in a replay queue of five entries until its completion reaches the west zone, and the spine drops the later responses of the failing ports until the retry's own response. The model moves the requests granted in the four cycles after the failing grant into its replay queue. Both replay the same requests in the same order.
+* The RTL keeps every matched request in a replay queue of four entries for the four cycles after it leaves the match stage, and the spine drops the later responses of the failing ports until the retry's own response. The model moves the requests granted in the four cycles after the failing grant into its replay queue. Both replay the same requests in the same order.

@@ -145,7 +145,7 @@ Requests that meet
    * - A merged group with more ports than the remaining count
      - The remaining reads go to the group's ports in ascending port order. The other ports get ``rdN_resp_error`` and PROTOCOL_ERRORS +1 each
    * - Over-reads in flight together with the last legal read
-     - Reads are counted against the fanout in the order they win the match, so the legal reads always get data and only reads beyond the fanout get errors. The handle and its rows are freed once, after every counted read of the handle has completed, retries included
+     - Reads are counted against the fanout in the order they win the match, so the legal reads always get data and only reads beyond the fanout get errors. Without contention they win in the order they were accepted. The error is decided at the match, against the count that every earlier match left, and leaves in the read's normal response cycle. The handle and its rows are freed once, after every counted read of the handle has completed, retries included
    * - A read of handle h accepted before the cycle of the ``wr_resp_valid`` that gave h to a new cell
      - ``rdN_resp_error`` high and PROTOCOL_ERRORS +1, since it is a read beyond the old cell's fanout. It never takes a read from the new cell
    * - A read of h accepted in the cycle of that ``wr_resp_valid`` or later
@@ -188,7 +188,7 @@ The ring carries 16-bit words with a valid bit on ``ring_clk``. A frame is exact
      - [1:0]
      - sent as 0. 1 = done, 2 = busy, 3 = core in reset. Bits [15:2] are forwarded unchanged
 
-Every word leaves ``ring_out`` exactly eight ring cycles after it arrived on ``ring_in``. The slice decrements the hop count of every frame it forwards (modulo 16). A frame whose hop count arrives as zero is taken: the slice performs the access and writes the read data (reads only) and the status into the frame as it leaves. A run of valid words of any length other than three is discarded and not forwarded, and causes no access.
+Every word leaves ``ring_out`` exactly eight ring cycles after it arrived on ``ring_in``. The slice decrements the hop count of every frame it forwards (modulo 16). A frame whose hop count arrives as zero is taken: the slice performs the access and writes the read data (reads only) and the status into the frame as it leaves. A taken frame is decremented too and leaves with hop count 15, so the next 15 nodes forward it without acting on it. The ring must therefore hold at most 16 nodes that count hops. The status word plays no part in whether a frame is taken. A run of valid words of any length other than three is discarded and not forwarded, and causes no access.
 
 A frame taken while the previous access of this slice is still in its handshake gets status 2 (busy) and causes no access. Frames to one slice whose headers are at least 12 ring cycles apart never see busy while the core clock runs. A frame taken while the core is in reset gets status 3 and causes no access. If the core enters reset while the access of a taken frame is pending, the request is withdrawn and the frame gets status 3. The data word is replaced only for a read with status 1 and is otherwise forwarded unchanged. If the core clock is much slower than 1.176 ns, a frame can leave before its access completes. It then gets status 2, the access stays pending and takes effect later, and frames taken in the meantime get status 2.
 
@@ -268,4 +268,4 @@ Each reset input is synchronized in its own domain. A reset input must stay low 
 
 A transfer accepted at edge 3 after the fall is lost in the reset. A core reset alone empties the buffer: every handle and row is free, counts are zero, and pipelines, counters and INJECT are cleared. The ring node is not affected, and frames taken for this slice get status 3 while the core is in reset. The core's read-data register for the ring is not cleared by the core reset. A frame in its handshake when a core reset starts gets status 1 if the core had acknowledged it and status 3 otherwise, and its access may or may not take effect.
 
-A ring reset alone clears the ring node and its side of the handshake. Core traffic goes on. While the ring node is in reset ``ring_out_valid`` is low and passing frames are lost. An access in progress may or may not take effect. After the window the node ignores ring words until it has seen an idle cycle. An idle cycle that ends at edge 3 counts, so a frame whose header arrives in the first cycle after the window is taken.
+A ring reset alone clears the ring node and its side of the handshake. Core traffic goes on. While the ring node is in reset ``ring_out_valid`` is low and passing frames are lost. An access in progress takes effect as sent or not at all, and never with another address or value. After the window the node ignores ring words until it has seen an idle cycle. An idle cycle that ends at edge 3 counts, so a frame whose header arrives in the first cycle after the window is taken.

@@ -70,7 +70,7 @@ A reset input must stay low for at least 30 ns (six ring cycles). A shorter core
 
 A core reset alone empties the buffer. All handles and rows are free, both counts are zero, and the pipelines, the counters and INJECT are cleared. The core's read-data register for the ring is not reset, because a core reset must not change a value that the ring node is capturing. The ring node keeps running. It sees the core's third reset register through a two-flop synchronizer on ``ring_clk``, answers frames for this slice with status 3 while that shows reset, and drops a request that is still pending.
 
-A ring reset alone clears the ring node and its side of the handshake, and core traffic goes on. While the node is in reset ``ring_out_valid`` is low and passing frames are lost. An access whose request was already in the handshake may or may not take effect. After the reset the node ignores ring words until it sees an idle cycle, and it answers frames for this slice with busy until the acknowledge from the core is low.
+A ring reset alone clears the ring node and its side of the handshake, and core traffic goes on. While the node is in reset ``ring_out_valid`` is low and passing frames are lost. An access whose request was already in the handshake takes effect as sent or not at all (review R23). After the reset the node ignores ring words until it sees an idle cycle, and it answers frames for this slice with busy until the acknowledge from the core is low.
 
 Write pipeline
 ==============
@@ -178,12 +178,14 @@ The write's two banks are chosen one cycle ahead of the match and registered, so
 
 Choosing the write's banks in the match cycle, after the reads, made the match loop too deep for one cycle (29 gate levels against about 22), and choosing them a cycle later stalled writes near full with handles free. Choosing them a cycle ahead costs read losses instead. The workload run still serves 99.3% of reads in the cycle presented.
 
+Each read port offers the match one candidate: its parity retry, else its next replayed request, else the request in its match register. The candidate's kind, copy, retry group and banks are worked out in the cycle before, from the next state of those registers, and registered, so that the match loop starts from flops. The handle, the rows and the reservation count are taken in the match cycle. The count comes with a zero flag that is found apart from its value, because whether a normal group leaves without a bank depends on it early in the loop.
+
 A request in a group that is not given a bank counts once in MATCH_LOSSES for that cycle, whether it lost to another group or to the write. A request that is refused by its count, or held behind a retry on its port, is not a loss.
 
 Allocation
 ==========
 
-The allocation state is held in flops: a 256-bit free-handle map, a 64-bit free-row map for each bank and a free-row count for each bank. The two lowest free handles, and the two lowest free rows of each bank, are computed from the registered maps. A write takes the second when the first equals the handle (or, in a bank, the row) that the previous cycle's write took, so writes on consecutive cycles get distinct handles and rows (review R2).
+The allocation state is held in flops: a 256-bit free-handle map, a 64-bit free-row map for each bank and a free-row count for each bank. The two lowest free handles, and the two lowest free rows of each bank, are computed from the registered maps. A write takes the second when the first equals the handle (or, in a bank, the row) that the previous cycle's write took, so writes on consecutive cycles get distinct handles and rows (review R2). The first is compared with the entry actually taken, and not with which of the two was taken, because a handle or row that leaves the quarantine in between can be lower than both and become the new first (review R22).
 
 A write's two banks become bank A (the lower number) and bank B of its directory entry. With 7 banks the 448 rows hold 224 cells, and after reset only handles 0 to 223 are in the free map. Freed handles and rows return to the maps after the quarantine.
 
@@ -192,7 +194,7 @@ Reference counts and free
 
 Each handle has two 3-bit counts, both set to ``wr_fanout + 1`` when its write is matched.
 
-- The **reservation count** is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
+- The **reservation count** is read in the lookup stage. The locate and match stages keep it up to date with the count that a write sets and with the decrements of every match of the same handle, so a request is checked against the count that all earlier matches left (review R25). It is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
 - The **completion count** is decremented in cycle 8 by the number of ports whose response left with the cell, or with the error of a double parity failure. When it steps to zero the handle and its two rows are freed and enter the quarantine.
 
 Two counts are needed because the error flag must leave with the response in cycle 7, while a completion is known in the west only in cycle 8. A single count decremented at completion could not decide the error in time, and a single count decremented at the match would free rows while reads of them are still in flight (review R16). With the reservation taken at the match, reads beyond the fanout are caught before any bank read, so the counts cannot go below zero, and when the completion count reaches zero no read of the handle's rows is left in the pipeline.
@@ -207,7 +209,7 @@ Freed handles and rows pass a quarantine of Q cycles before they rejoin the free
    * - Figure
      - Value
    * - Quarantine depth Q
-     - 6 cycles from the count update to the free maps (``QUARANTINE_CYCLES`` = 5 plus the release register). The pipeline model found 0 safe with two counts and passed at 2 as well, so 6 is a margin of one match-to-update depth (5 cycles) and one more
+     - 7 cycles from the count update to the free maps. The release is found in the cycle after the update and registered, and then passes ``QUARANTINE_CYCLES`` = 5 stages, so a handle whose count steps to zero at the end of read cycle 8 is in the free maps from cycle 16. The pipeline model found 0 safe with two counts and passed at 2 and 6 as well, so the depth is a margin of one match-to-update depth (5 cycles) and two more
 
 Parity and retry
 ================
@@ -238,16 +240,16 @@ A group whose row fails parity is retried once from the other copy, ahead of eve
      - response, with the cell or with ``rdN_resp_error``
      - replayed responses follow in order
 
-Each port keeps its matched requests in a replay queue of five entries until their completion reaches the west zone. The requests that the spine dropped are replayed from it in their original order. A replayed request keeps the reservation (or the refusal) from its first match, is matched again only for a bank, and is not counted again. A port's replayed requests match only after its retry has been given a bank, which keeps the port's responses in order.
+Each port keeps its matched requests in a replay queue of four entries, each for the four cycles after it leaves the match stage, which is as long as a parity failure of an older request of the port can still reach the west zone. The requests that the spine dropped are replayed from it in their original order. A replayed request keeps the reservation (or the refusal) from its first match, is matched again only for a bank, and is not counted again. A port's replayed requests match only after its retry has been given a bank, which keeps the port's responses in order.
 
 When the retry passes, CORRECTED of the bank that failed increments once, and the group completes normally. When the other copy fails too, all ports of the group get ``rdN_resp_error``, the completion count decrements as for a good read, and UNCORRECTABLE increments once. Stored rows are not rewritten, and later reads of the bad copy are retried again.
 
 Register ring node
 ==================
 
-The ring node sits at the south end of the west zone, close to the ring pins. The frame format and status codes are in ``interface.rst`` (Register ring). Ring words pass through an eight-stage delay line of valid and 16 data bits, whose last stage drives ``ring_out``. The node decrements the hop count of each frame it forwards. A run of valid words is judged when the idle cycle behind it, or its fourth word, is registered. For a three-word frame that is three edges after the header, which is then in the fourth stage, and a run of the wrong length is dropped from the delay line before its first word leaves. A three-word frame whose hop count arrived as zero is taken at that point.
+The ring node sits at the south end of the west zone, close to the ring pins. The frame format and status codes are in ``interface.rst`` (Register ring). Ring words pass through an eight-stage delay line of valid and 16 data bits, whose last stage drives ``ring_out``. The node decrements the hop count of each frame it forwards, a frame that it takes included, so a taken frame leaves with hop count 15 and is not taken again by the next 15 nodes (review R24). A run of valid words is judged when the idle cycle behind it, or its fourth word, is registered. For a three-word frame that is three edges after the header, which is then in the fourth stage, and a run of the wrong length is dropped from the delay line before its first word leaves. A three-word frame whose hop count arrived as zero is taken at that point.
 
-A taken frame reaches the core through a four-phase handshake. The node raises a request with the address, the write flag and the write data held in its registers, which stay stable while the request is high. The core synchronizes the request with two flops, performs the access, loads its read-data register and raises the acknowledge. The read data stays stable while the acknowledge is high. The node synchronizes the acknowledge with two flops, inserts the read data into the passing data word, lowers the request and waits for the acknowledge to fall.
+A taken frame reaches the core through a four-phase handshake. The node raises a request with the address, the write flag and the write data held in its registers, which stay stable while the request is high. These registers have no reset and load only while the request and the synchronized acknowledge are both low. A ring reset that drops the request leaves them as sent while the core may still see the request, so the access takes effect as sent or not at all (review R23). The core synchronizes the request with two flops, performs the access, loads its read-data register and raises the acknowledge. The read data stays stable while the acknowledge is high. The node synchronizes the acknowledge with two flops, inserts the read data into the passing data word, lowers the request and waits for the acknowledge to fall.
 
 Each phase of the handshake takes at most four ring edges. The core answers within four core cycles (4.7 ns, with one cycle for a first stage that resolves late), which is less than one ring cycle. The ring side then needs two edges for its synchronizer and one more when the first stage resolves late. Counting ring edges from the one that registers the header:
 
@@ -282,7 +284,7 @@ The register map and the meaning of each register are in ``interface.rst`` (Regi
 
 - A counter can rise by up to four in one cycle (READS_SERVED, READS_ON_TIME, MATCH_LOSSES, PROTOCOL_ERRORS).
 - A ring write to a counter clears it, and the counter then holds the events of that same cycle, so none is lost.
-- RESIDENT rises at a write's match and falls when the completion count steps to zero. Handles in quarantine are not counted.
+- RESIDENT rises at the end of a write's match cycle and falls two cycles after the completion count steps to zero, once the release has been found and registered. Handles in quarantine are not counted.
 - With 9 or 10 banks the CORRECTED registers reach address 0x11, which is why INJECT sits at 0x18.
 
 Modes and scan
@@ -561,7 +563,7 @@ The two clock domains meet only in synchronizers and in data that the handshake 
 Verification
 ============
 
-The self-checking testbench (``tb/erica_pb_tb.sv``) is written from this note and ``interface.rst`` against a reference model (``tb/erica_pb_model.sv``). It has the following runs.
+The self-checking testbench (``tb/erica_pb_tb.sv``) is written from this note and ``interface.rst`` against a reference model (``tb/erica_pb_model.sv``). It has the following runs. The sign-off takes at most twelve runs of a bench, so its bench check runs the four directed cases through ``review`` and not alone.
 
 .. list-table::
    :header-rows: 1
@@ -583,13 +585,23 @@ The self-checking testbench (``tb/erica_pb_tb.sv``) is written from this note an
    * - ``parity``
      - single-copy and double errors by INJECT, with other ports reading the same handle (R4, R16)
    * - ``fill``
-     - fill to full residency under reads that keep hitting the fullest bank (R9)
+     - fill to full residency under reads that keep hitting the fullest bank, and each bank in turn becoming forced only after the write in the match stage has taken its handle (R9, R18)
    * - ``core_reset``
      - core reset in mid-traffic and against ring reads, and a transfer in the first cycle after the window (R10, R11)
    * - ``ring``
      - frames back to back and at the minimum spacing, ring reset in the middle of frames, and a frame in the first ring cycle after the window (R5, R6, R10)
    * - ``dircollide``
      - a read of handle h^1 in the cycle in which h's directory entry is written (R15)
+   * - ``review``
+     - the four directed cases below, in one run, each of which can also be run alone
+   * - ``lowfree``
+     - a lower handle and its rows freed between two back-to-back writes, with the free at every lag from before the first match to after the second (R22)
+   * - ``excess``
+     - one read beyond the fanout, at lags from two cycles before the last legal read to nine after it, fanouts 1 to 3, every response on time (R25)
+   * - ``ring_abort``
+     - a ring reset swept over a ring write to INJECT at the stated core clock and at 3 ns (R23)
+   * - ``answered``
+     - a taken write frame and a taken read frame fed back fifteen times, as the next slices of the ring see them (R24)
 
 In the workload run a write is offered in each cycle, with ``wr_fanout`` uniform over 0 to 3. The reads of a cell go to distinct read ports chosen at random, and each becomes due at a delay uniform over 0 to 127 cycles after the cell's ``wr_resp_valid``. A port presents its due reads oldest first, each as soon as the previous one is accepted. The shares are measured over 10,000 cycles after a warm-up of 1,000. ``served_read_pct`` is the share of read requests whose response came exactly seven cycles after the first cycle in which their valid was high, and ``write_accept_pct`` is the share of cycles with ``wr_valid`` high in which a write was accepted.
 

@@ -142,6 +142,16 @@ package erica_pb_model_pkg;
       inject_value = value & 'h3ff;
     endfunction
 
+    // A ring write cut short by a ring reset takes effect as sent or not at all.
+    function string aborted_inject_write(int sent, int value);
+      string text = "";
+      if (value != inject_value && value != (sent & 'h3ff))
+        text = $sformatf("INJECT reads 0x%03h after a ring write of 0x%03h cut by a ring reset, expected 0x%03h or 0x%03h",
+                         value, sent & 'h3ff, sent & 'h3ff, inject_value);
+      inject_value = value & 'h3ff;
+      return text;
+    endfunction
+
     // WRITES
     function void write_accepted(int cycle, cell_t contents, int fanout);
       write_entry w = new;
@@ -295,6 +305,8 @@ package erica_pb_model_pkg;
       end
 
       // error
+      // The match gives it to the reads beyond the fanout in the order they win, which the
+      // model does not see, so any read past the count may carry it.
       if (r.outcome == EXPECT_DATA && text == "")
         text = $sformatf("port %0d read of handle %0d accepted in cycle %0d returned an error, expected data", r.port, r.handle, r.accepted);
       if (e == null) begin

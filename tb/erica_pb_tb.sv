@@ -1634,7 +1634,78 @@ module erica_pb_tb;
     check_registers("fill");
 
     fill_rounds();
+    forced_after_write();
     clear_counters("fill");
+  endtask
+
+  // FORCED AFTER A WRITE
+  // A bank can become forced only once the write in the match stage has taken its handle, and
+  // the compare for the next write then uses the free count less one. Cells written into an
+  // empty buffer take the bank pairs in turn, and each bank lies in two pairs of a bank period.
+  // Sixteen cells of each of those pairs are freed, with one cell of a pair that shares no bank
+  // with them, which leaves 33 handles free and 32 free rows in the shared bank. The other cells
+  // of the first pair keep a read of the shared bank in the locate stage, so the first write
+  // keeps off it and the bank must be forced from the second write on, with the free count less
+  // one at 32. A write that misses it uses up the rows of the other banks, and the last write
+  // then waits with a handle free. The compare is made for each bank, so every bank is tried.
+  task automatic forced_after_write();
+    int           period = bank_period();
+    int           free_rows [BANKS];
+    int           lows [$];
+    int           highs [$];
+    write_item    cells [$];
+    handle_list_t victims;
+    handle_list_t readers;
+    handle_list_t handles;
+    foreach (free_rows[b]) free_rows[b] = BANK_ROWS;
+    for (int r = 0; r < period; r++) begin
+      int low;
+      int high;
+      next_pair(free_rows, low, high);
+      lows.push_back(low);
+      highs.push_back(high);
+    end
+    write_policy = POLICY_HOLD;
+
+    for (int shared = 0; shared < BANKS; shared++) begin
+      int pairs [$];
+      int partners [$];
+      int extra = -1;
+      for (int r = 0; r < period; r++)
+        if (lows[r] == shared || highs[r] == shared) begin
+          pairs.push_back(r);
+          partners.push_back(lows[r] == shared ? highs[r] : lows[r]);
+        end
+      for (int r = period - 1; r >= 0; r--)
+        if (!(lows[r] inside {shared, partners[0], partners[1]}) && !(highs[r] inside {shared, partners[0], partners[1]})) extra = r;
+      if (pairs.size() != 2 || extra < 0) begin
+        fail($sformatf("forced after a write: bank %0d is not in two pairs with a third pair apart", shared));
+        break;
+      end
+
+      wait_cycles(QUARANTINE_BOUND);
+      answered.delete();
+      cells.delete();
+      victims.delete();
+      readers.delete();
+      for (int i = 0; i < CAPACITY; i++) cells.push_back(queue_write(i % period == pairs[0] ? 4 : 1, core_cycle + 1));
+      drain();
+      answered.delete();
+      foreach (cells[i]) begin
+        if (i % period == pairs[0] && i / period >= 16) begin
+          readers.push_back(cells[i].handle);
+          reads_left[cells[i].handle] = 4;
+        end else if ((i % period == pairs[0] || i % period == pairs[1]) && i / period < 16) begin
+          victims.push_back(cells[i].handle);
+        end
+      end
+      victims.push_back(cells[extra].handle);
+      free_cells(victims);
+      write_beside(victims.size(), readers, handles);
+      foreach (readers[i]) reads_left.delete(readers[i]);
+      finish_resident();
+    end
+    check_registers("forced after a write");
   endtask
 
   // SKEWED FREES
@@ -2310,6 +2381,203 @@ module erica_pb_tb;
     check_registers("dircollide");
   endtask
 
+  // LOWFREE
+  // Cells written into an empty buffer one bank period apart share both banks, with rows in
+  // write order. With the buffer otherwise full, three such cells are freed, which forces their
+  // two banks on every write. The lowest cell of the pair is then read while two writes follow
+  // on consecutive cycles, at every lag around the cycle in which its handle and rows come back.
+  // At one lag they come back between the two matches, and the second write must take them and
+  // not the handle and rows of the first. The reads of both new cells show whether a write
+  // landed on a row or handle that another cell still holds.
+  task automatic run_lowfree();
+    int        period = bank_period();
+    write_item cells [$];
+    write_item lower;
+    write_item first;
+    write_item second;
+    int        c;
+    int        hits = 0;
+    write_policy = POLICY_HOLD;
+    answered.delete();
+    for (int i = 0; i < CAPACITY; i++) void'(queue_write(1, core_cycle + 1));
+    drain();
+    cells = answered;
+    answered.delete();
+    lower = cells[0];
+    for (int k = 1; k <= 3; k++) void'(queue_read(k, cells[k * period].handle, core_cycle + 1, EXPECT_DATA));
+    drain();
+    wait_cycles(QUARANTINE_BOUND);
+
+    for (int lag = 0; lag < 24; lag++) begin
+      c = core_cycle + 2;
+      void'(queue_read(0, lower.handle, c, EXPECT_DATA));
+      first = queue_write(1, c + lag);
+      second = queue_write(1, c + lag + 1);
+      wait_answered(second);
+      drain();
+      answered.delete();
+      if (first.accepted != c + lag || second.answered != first.answered + 1)
+        fail($sformatf("lowfree lag %0d: writes accepted in cycles %0d and %0d and answered in %0d and %0d, not back to back",
+                       lag, first.accepted, second.accepted, first.answered, second.answered));
+      if (second.handle == lower.handle) hits++;
+      void'(queue_read(1, first.handle, core_cycle + 1, EXPECT_DATA));
+      void'(queue_read(2, second.handle, core_cycle + 2, EXPECT_DATA));
+      drain();
+      wait_cycles(QUARANTINE_BOUND);
+      lower = queue_write(1, core_cycle + 1);
+      wait_answered(lower);
+      answered.delete();
+      wait_cycles(QUARANTINE_BOUND);
+    end
+    $display("lowfree: the second of two back-to-back writes took the freed handle in %0d of 24 lags", hits);
+    if (hits == 0) fail("lowfree: no freed handle came back between two back-to-back writes, so the case was not reached");
+    finish_resident();
+    check_registers("lowfree");
+  endtask
+
+  // EXCESS
+  // A cell gets one read more than its fanout, each read on its own port. The legal reads come
+  // one per cycle, and the extra read comes at lags from two cycles before the last legal read
+  // to nine cycles after it. Without contention reads win the match in the order presented, and
+  // within a cycle in port order, so exactly the last of them gets rdN_resp_error, in its
+  // normal response cycle.
+  task automatic run_excess();
+    write_item x;
+    int        c;
+    int        ats [4];
+    int        overreads = 0;
+    write_policy = POLICY_HOLD;
+    for (int fanout = 1; fanout <= 3; fanout++) begin
+      for (int lag = -2; lag <= 9; lag++) begin
+        x = queue_write(fanout, core_cycle + 1);
+        wait_answered(x);
+        answered.delete();
+        c = core_cycle + 4;
+        for (int p = 0; p < fanout; p++) ats[p] = c + p;
+        ats[fanout] = c + fanout - 1 + lag;
+        for (int p = 0; p <= fanout; p++) begin
+          int ahead = 0;
+          for (int q = 0; q <= fanout; q++)
+            if (ats[q] < ats[p] || (ats[q] == ats[p] && q < p)) ahead++;
+          void'(queue_read(p, x.handle, ats[p], ahead < fanout ? EXPECT_DATA : EXPECT_ERROR, TIMING_ON_TIME));
+        end
+        overreads++;
+        drain();
+      end
+    end
+    check_registers("excess");
+    if (model.protocol_errors != overreads)
+      fail($sformatf("excess: the bench counted %0d protocol errors for %0d over-reads", model.protocol_errors, overreads));
+  endtask
+
+  // RING ABORT
+  // A ring reset is swept over a ring write to INJECT, one ring cycle at a time, from before the
+  // frame is taken until after the acknowledge has fallen. The write must take effect as sent
+  // or not at all, and no other register may change. A write that reached the core with its
+  // address cleared would clear CELLS_WRITTEN, which is nonzero here. At the stated core clock
+  // the core samples the request within one ring cycle of its rise, before any reset can act
+  // on the ring node, so the sweep is repeated with a 3 ns core clock, which samples it only
+  // after the next ring edge. The registers are read back at the stated clock. The copy field
+  // of every value written is 0, so no cell is corrupted.
+  task automatic run_ring_abort();
+    real nominal = core_period;
+    real periods [2] = '{core_period, 3.0};
+    int  start;
+    int  value;
+    int  held;
+    int  sent;
+    int  offset;
+    int  took [2] = '{0, 0};
+    int  kept [2] = '{0, 0};
+    string text;
+    write_policy = POLICY_PROMPT;
+    for (int i = 0; i < 16; i++) void'(queue_write(1 + i % 4, core_cycle + 1));
+    drain();
+    for (int speed = 0; speed < 2; speed++) begin
+      for (int step = 0; step < 16; step++) begin
+        held = (step % 2 == 0) ? 'h0a5 : 'h05a;
+        sent = held ^ 'h0ff;
+        ring_write(REG_INJECT, held);
+        start = plan_local(1, REG_INJECT, sent, ring_cycle + 6);
+        @(cycle_begin);
+        core_period = periods[speed];
+        wait_until_ring_cycle(start - 2 + step);
+        ring_reset_assert();
+        offset = ring_fall[ring_fall.size() - 1] - start;
+        wait_ring_cycles(7);
+        ring_reset_release();
+        wait_ring_cycles(6);
+        @(cycle_begin);
+        core_period = nominal;
+        wait_cycles(8);
+        ring_read(REG_INJECT, value);
+        if (value == sent) took[speed]++;
+        else if (value == held) kept[speed]++;
+        text = model.aborted_inject_write(sent, value);
+        if (text != "") fail($sformatf("ring reset %0d ring cycles after the header, %0.3f ns core clock: %s", offset, periods[speed], text));
+        ring_read(REG_CELLS_WRITTEN, value);
+        if (value != (model.cells_written & 'hffff))
+          fail($sformatf("ring reset %0d ring cycles after the header of a write to INJECT, %0.3f ns core clock: CELLS_WRITTEN reads %0d, expected %0d",
+                         offset, periods[speed], value, model.cells_written));
+      end
+      $display("ring_abort: with a %0.3f ns core clock the write took effect in %0d of 16 resets and not in %0d",
+               periods[speed], took[speed], kept[speed]);
+      if (took[speed] == 0 || kept[speed] == 0) fail("ring_abort: the resets did not fall both before and after the access");
+    end
+    ring_write(REG_INJECT, 0);
+    check_registers("ring abort");
+  endtask
+
+  // ANSWERED
+  // A frame taken by this slice is fed back to it fifteen times, as the next fifteen slices of
+  // the ring would see it. It leaves the taking slice with hop count 15 and reaches 0 again only
+  // on its way out of the sixteenth, so no later pass may perform the access again or change
+  // more than the hop count. Between passes the core takes writes and INJECT is rewritten, so a
+  // repeated clear of CELLS_WRITTEN or a repeated read of INJECT would show.
+  task automatic run_answered();
+    int          start;
+    int          status;
+    int          value;
+    logic [15:0] header;
+    logic [15:0] data;
+    logic [15:0] state;
+    write_policy = POLICY_HOLD;
+    for (int kind = 0; kind < 2; kind++) begin
+      void'(queue_write(1, core_cycle + 1));
+      drain();
+      if (kind == 0) begin
+        start = plan_local(1, REG_CELLS_WRITTEN, $urandom_range('hffff, 0));
+      end else begin
+        ring_write(REG_INJECT, 'h0a5);
+        start = plan_local(0, REG_INJECT, 0);
+      end
+      wait_frame(start, status, value);
+      if (status != 1) fail($sformatf("answered: frame taken in ring cycle %0d ended with status %0d", start, status));
+      if (kind == 0) model.clear_counter(REG_CELLS_WRITTEN);
+      if (kind == 1 && value != 'h0a5) fail($sformatf("answered: INJECT read returned 0x%03h, expected 0x0a5", value));
+      for (int pass = 1; pass <= 15; pass++) begin
+        header = ring_out_d[start + RING_DELAY];
+        data = ring_out_d[start + RING_DELAY + 1];
+        state = ring_out_d[start + RING_DELAY + 2];
+        if (header[15:12] != 4'(16 - pass))
+          fail($sformatf("answered: frame left pass %0d with hop count %0d, expected %0d", pass - 1, header[15:12], 16 - pass));
+        void'(queue_write(1, core_cycle + 1));
+        drain();
+        if (kind == 1) ring_write(REG_INJECT, pass);
+        start = plan_frame(next_slot(ring_tail + 2, 3), header, data, state);
+        wait_until_ring_cycle(start + RING_DELAY + 3);
+      end
+      if (ring_out_d[start + RING_DELAY][15:12] != 4'h0)
+        fail($sformatf("answered: frame left the sixteenth pass with hop count %0d, expected 0", ring_out_d[start + RING_DELAY][15:12]));
+      ring_read(REG_CELLS_WRITTEN, value);
+      if (value != (model.cells_written & 'hffff))
+        fail($sformatf("answered: CELLS_WRITTEN reads %0d after the passes, expected %0d", value, model.cells_written));
+    end
+    ring_write(REG_INJECT, 0);
+    finish_resident();
+    check_registers("answered");
+  endtask
+
   // MAIN
   initial begin : main
     for (int p = 0; p < 4; p++) begin
@@ -2381,6 +2649,16 @@ module erica_pb_tb;
       "core_reset": run_core_reset();
       "ring":       run_ring();
       "dircollide": run_dircollide();
+      "lowfree":    run_lowfree();
+      "excess":     run_excess();
+      "ring_abort": run_ring_abort();
+      "answered":   run_answered();
+      "review": begin
+        run_lowfree();
+        run_excess();
+        run_ring_abort();
+        run_answered();
+      end
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
