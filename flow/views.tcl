@@ -32,8 +32,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name erica_pb_$corner $results/erica_pb_$corner.lib
 
-# LAYOUT VIEWS, ONCE
+# LAYOUT VIEW, ONCE
+# The netlist view is final.v, written by the fill stage without fill and tap cells.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/erica_pb.lef
-  write_verilog $results/final.v
 }
