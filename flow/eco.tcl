@@ -19,6 +19,11 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
+# insert_buffer legalises each new buffer, which stops with a floating point exception
+# until the detailed placer has seen the rows in this session. The routed placement is
+# legal, so nothing moves.
+detailed_placement
+
 # EXTRACTED PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
