@@ -433,6 +433,11 @@ The outline is a rectangle 1.3 times taller than wide at 56% utilization. The fi
 
 With height 1.3 times the width, the core is about 170 um wide and 221 um tall. The outline is fixed at RTL freeze from the measured area of the scan netlist, and the limits take it then. The same rule gives about 163 x 212 um at 7 banks, 177 x 230 um at 9 and 183 x 238 um at 10.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f6719dd (``rtl/`` and ``macros/`` unchanged since). Its scan netlist measures 7,382.2 um2 of standard cells beside 12,016.3 um2 of macros, so at 56% the core is 163.242 x 212.220 um (34,643.2 um2, height over width 1.300) and the die, with 1.08 um at the sides and 1.35 um at top and bottom for the pins, is 165.402 x 214.920 um (35,548.2 um2). The sign-off configuration holds the core to these figures as goals. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
 A column of four banks is 187.2 um tall, which leaves about 34 um at the south for the clock entry, the ring node and the south pins. The banks in a column abut, and each column has a placement keep-out of 2 um. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
 
 The zone widths follow from what each zone has to hold.

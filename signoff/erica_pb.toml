@@ -78,3 +78,16 @@ name = ["scan_in[7]", "scan_out[7]"]
 modes = ["func"]
 input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
+
+# OUTLINE
+# Fixed at RTL freeze from the scan netlist at 56% utilization, height 1.3 times width:
+# core 163.242 x 212.220 um, within a nanometre
+[[goal]]
+figure = "core_width_um"
+min = 163.241
+max = 163.243
+
+[[goal]]
+figure = "core_height_um"
+min = 212.219
+max = 212.221
