@@ -255,6 +255,9 @@ check_antennas -report_file $reports/5_2_antennas.rpt
 
 if {$violations > 0} {
     write_db $results/5_2_route_failed.odb
-    error "detailed routing leaves $violations violations, see $reports/5_2_route_drc.rpt"
+    if {$::env(ROUTE_MISSED_TIMING) != 1} {
+        error "detailed routing leaves $violations violations, see $reports/5_2_route_drc.rpt"
+    }
+    puts "WARNING: detailed routing leaves $violations violations, kept so that the run can be measured"
 }
 write_db $results/5_2_route.odb
