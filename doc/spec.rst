@@ -209,7 +209,7 @@ Freed handles and rows pass a quarantine of Q cycles before they rejoin the free
    * - Figure
      - Value
    * - Quarantine depth Q
-     - 7 cycles from the count update to the free maps. The release is found in the cycle after the update and registered, and then passes ``QUARANTINE_CYCLES`` = 5 stages, so a handle whose count steps to zero at the end of read cycle 8 is in the free maps from cycle 16. The pipeline model found 0 safe with two counts and passed at 2 and 6 as well, so the depth is a margin of one match-to-update depth (5 cycles) and two more
+     - 7 cycles from the count update to the free maps. The release is found in the cycle after the update and registered, and then passes ``QUARANTINE_CYCLES`` = 5 stages, so a handle whose count steps to zero at the end of read cycle 8 is in the free maps from cycle 16. The pipeline model passes at 7 and also at 0 with two counts, so the depth is a margin of one match-to-update depth (5 cycles) and two more
 
 Parity and retry
 ================
