@@ -51,3 +51,12 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - not routed in detail
      - 79,639 standard cells
+   * - ``05_first_full_pass.rst``
+     - c043da6 (RTL f6719dd)
+     - GDS and the whole sign-off
+     - -267.2, extracted
+     - -18.0 ns
+     - -11.5 (FF), -0.3 (SS)
+     - 0 gcells
+     - 5 routing violations, DRC deck clean, LVS clean
+     - 8,573 cells, 12,016 macros

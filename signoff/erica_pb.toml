@@ -33,12 +33,6 @@ modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by its own domain's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops load scan data through their scan muxes, and the resets are held inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.access_req", "u_regs.access_ack", "u_regs.core_active"]
 reason = "four-phase request and acknowledge, and the core-active level, each through a two-flop synchronizer"
