@@ -164,7 +164,7 @@ Sign-off
    * - DRC, LVS
      - no violation, all pins on their nets
 
-The crossings failure came from the configuration, not the layout: a second reset entry for the shift mode matched nothing, because sign-off does not search the shift mode for crossings. It was removed. The routing failure is the five bank pins above. The slew failures are 414 pins at SS (102 at FF) over the 320 ps limit, worst 459 ps, on nets such as the loads of the reservation-count flops (``u_refcount.reserve``), which the repairs before routing judged on estimates. The record check had no ``runs/signoff.csv`` yet. A second run with ``--record`` and the crossing entry removed wrote it, and in that run crossings passed and every other check gave the same verdict.
+The crossings failure came from the configuration, not the layout: a second reset entry for the shift mode matched nothing, because sign-off does not search the shift mode for crossings. It was removed. The routing failure is the five bank pins above. The slew failures are 414 pins at SS (102 at FF) over the 320 ps limit, worst 459 ps, on nets such as the loads of the reservation-count flops (``u_refcount.reserve``), which the repairs before routing judged on estimates. The record check had no ``runs/signoff.csv`` yet. A second run with ``--record`` and the crossing entry removed (``build/signoff/record``) wrote it. In that run crossings passed, 24 checks passed in all, routing and electrical failed and slack was open, as in the first.
 
 The project's own checks on the final netlist and layout (``make own-checks``):
 
