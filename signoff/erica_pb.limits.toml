@@ -92,3 +92,10 @@ min = 99.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: the scan netlist and macros at 56% of the core, height 1.3 times
+# width, give a core of 163.242 x 212.220 um in a die of 165.402 x 214.920 um.
+[[goal]]
+figure = "die_area_um2"
+max = 35549.0
