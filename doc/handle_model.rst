@@ -4,17 +4,17 @@ Handle life cycle model
 
 A handle is allocated by a write together with one row in each of two banks, read one to four times, possibly through a parity retry, and then freed and reused. Each handle has two counts, both set to the fanout when the write is matched:
 
-* The reservation count is checked and decremented at the match by the number of ports of each granted group that get data. A read beyond the fanout is refused there with ``rdN_resp_error``, no bank read and normal latency. In a merged group with more ports than the count, the lowest-numbered ports get the reads. The count is read in the lookup stage and corrected in the locate and match stages for every count that a write or an earlier match registered (review R25).
+* The reservation count is checked and decremented at the match by the number of ports of each granted group that get data. A read beyond the fanout is refused there with ``rdN_resp_error``, no bank read and normal latency. In a merged group with more ports than the count, the lowest-numbered ports get the reads. The count is read in the lookup stage and corrected in the locate, waiting and match registers for every count that a write or an earlier match registered (review R25).
 * The completion count is decremented by the number of ports that got data or a double-error response. The completion is registered at the check stage, crosses to the west zone in the transport cycle and is applied in the cycle after. The handle and its two rows are freed when this count steps from nonzero to zero, and rejoin the free maps 7 cycles later.
 
-We model-checked this life cycle in Murphi with rumur. The models were written alongside the RTL and finished after the count and retry RTL. ``handle_messages.m`` (under ``model/``) is untimed and lets every message of the life cycle arrive in any order. ``handle_pipeline.m`` steps the read and write pipelines one clock at a time with the RTL's registers: the allocation maps and candidates, the write's bank pair chosen a cycle ahead (review R21), the reservation count array and the counts carried with each request, the match candidates, the replay queues, the squash flags, the retry and transport registers and the quarantine. Both pass. The last section compares the models' decisions and counterexamples with the RTL and the testbench.
+We model-checked this life cycle in Murphi with rumur. The models were written alongside the RTL and finished after the count and retry RTL. ``handle_messages.m`` (under ``model/``) is untimed and lets every message of the life cycle arrive in any order. ``handle_pipeline.m`` steps the read and write pipelines one clock at a time with the RTL's registers: the allocation maps and candidates, the locate, waiting and match registers of each read port, the write's bank pair chosen a cycle ahead (review R21), the reservation count array and the counts carried with each request, the match candidates, the replay queues, the squash flags, the retry and transport registers and the quarantine. Both pass. The last section compares the models' decisions and counterexamples with the RTL and the testbench.
 
 Running the models
 ==================
 
 ``make model`` builds both verifiers and runs them with four threads. It fails if rumur is not installed (Debian package ``rumur``), if a model reports an error, a deadlock or an uncovered ``cover``, or if a run takes more than 300 s.
 
-.. list-table:: Run figures, rumur 2025.02.02, ``cc -std=c11 -O2 -mcx16``, 4 threads
+.. list-table:: Run figures, rumur 2025.02.02, ``cc -std=c11 -O2 -mcx16``, 3 threads (``MODEL_THREADS=3``)
    :header-rows: 1
 
    * - Model
@@ -24,13 +24,13 @@ Running the models
    * - ``handle_messages``
      - 2,090,630
      - 9,220,246
-     - 127 s
+     - 159 s
    * - ``handle_pipeline``
-     - 2,096,008
-     - 6,321,760
-     - 113 s
+     - 2,097,368
+     - 6,326,320
+     - 156 s
 
-The machine was shared with flow runs, so the times can vary by a third. Generating and compiling the verifiers takes another 4 minutes, most of it for the pipeline model, and the whole ``make model`` took 7 minutes 51 seconds. About 100 s of the message model's time is rumur proving its liveness property.
+The machine was shared with flow runs, so the times can vary by a third. Generating and compiling the verifiers takes another 5 minutes, most of it for the pipeline model, and the whole ``make model`` took about 10 minutes. The waiting register adds few states, because with two reads in flight it fills only when both are on one port. About 100 s of the message model's time is rumur proving its liveness property.
 
 Checks
 ======
@@ -52,7 +52,7 @@ Checks
      - As in the message model. Also, a read that can reserve always has a directory entry, no bank is read by two groups or read and written in one cycle, and a merged port always takes a row that its group reads.
    * - Order
      - Each port answers in request order, retries and replays included.
-     - As in the message model, against a sequence number carried by every request. A response that the check stage drops is always waiting in the replay queue, and a request waiting there is never also answered. Every accepted read is in exactly one place in the pipeline.
+     - As in the message model, against a sequence number carried by every request. A response that the check stage drops is always waiting in the replay queue, and a request waiting there is never also answered. Every accepted read is in exactly one place in the pipeline, and a port's waiting register is full only while its match register is.
    * - Deadlock
      - No stuck state. From every state all requests can be answered and all handles freed (liveness).
      - No stuck state. A request never loses the match more than twice in a row, and every other stage moves each cycle, so every read is answered. A write waits while a handle is free only when a retry needs one of its banks, or when the handle or a row it needs rejoined the maps in the previous cycle.
@@ -60,7 +60,7 @@ Checks
      - Not modelled.
      - No bank holds more free rows than there are free handles, so a free handle always has free rows in two banks, and every bank whose free rows equal the free handles is in the write's pair.
 
-``cover`` statements make sure that each run reaches a double error, a merged group retried as one, a replay, a read of a reallocated handle, and a merged group with more ports than the reservation count. The pipeline model also reaches a held request merged with a new one, a group refused at the match that still takes part in the bank assignment, a read kept off the write's banks, a request losing twice in a row, a write held back by a retry, a forced bank, writes in consecutive cycles and a dropped response.
+``cover`` statements make sure that each run reaches a double error, a merged group retried as one, a replay, a read of a reallocated handle, and a merged group with more ports than the reservation count. The pipeline model also reaches a held request merged with a new one, a group refused at the match that still takes part in the bank assignment, a read kept off the write's banks, a request losing twice in a row, a write held back by a retry, a forced bank, writes in consecutive cycles, a dropped response, and a request that waits behind a held match register and is then loaded from the waiting register.
 
 We saw each new check of the pipeline model fail on a broken copy of the model:
 
@@ -74,6 +74,8 @@ We saw each new check of the pipeline model fail on a broken copy of the model:
    * - replay window of 3 cycles
      - a response is dropped and never replayed
    * - no stale mark
+     - a read that may reserve holds no directory entry
+   * - no stale mark on a request entering the waiting register
      - a read that may reserve holds no directory entry
    * - reads allowed on the write's banks, or a write that ignores a retry on its bank
      - bank read and bank write in the same cycle
@@ -99,12 +101,12 @@ Stale directory entries need a mark
 
 The design as first written let a read look up the directory before its handle was rewritten and reach the match after the new write had set the counts. The read then passed the zero check of the new cell and read the rows of the old one, or an entry the directory never held. No quarantine value helps, because the read can be presented at any time before the new write. Cases 1 and 2 below are the models' traces.
 
-A read belongs to the cell that held its handle when the read was accepted. In the cycle that a write is matched and takes handle h, every read of h in the input buffer or in the lookup, locate or match stage is marked, and so is every read of h accepted in that cycle or the next. A marked read is answered at the match with ``rdN_resp_error``, without reservation or bank read, counts as a protocol error and is never merged. As seen at the ports, a read of h accepted before the cycle of the ``wr_resp_valid`` that reallocated h is refused, and a read accepted in that cycle or later reads the new cell. The mark also makes sure that the X locations of a lookup that sampled the directory at the edge that writes h are never used (review R15).
+A read belongs to the cell that held its handle when the read was accepted. In the cycle that a write is matched and takes handle h, every read of h in the input buffer, in the lookup or locate stage, or in the waiting or match register is marked, and so is every read of h accepted in that cycle or the next. A marked read is answered at the match with ``rdN_resp_error``, without reservation or bank read, counts as a protocol error and is never merged. As seen at the ports, a read of h accepted before the cycle of the ``wr_resp_valid`` that reallocated h is refused, and a read accepted in that cycle or later reads the new cell. The mark also makes sure that the X locations of a lookup that sampled the directory at the edge that writes h are never used (review R15).
 
 The count travels with the request
 ----------------------------------
 
-The reservation count array is written a cycle after the match that decrements it, so a request reads it at lookup and then applies every count that a write or a match registers while it waits in the locate and match stages. A copy of the model that leaves out either correction reaches the match with a count that an earlier match has already used, and passes a read beyond the fanout (review R25).
+The reservation count array is written a cycle after the match that decrements it, so a request reads it at lookup and then applies every count that a write or a match registers while it waits in the locate, waiting and match registers. A copy of the model that leaves out either correction reaches the match with a count that an earlier match has already used, and passes a read beyond the fanout (review R25).
 
 A group whose count was cleared by the match in the previous cycle learns that only in its own match cycle. It is then refused and reads nothing, but it still takes part in the bank assignment and can take a bank that another group wanted. The RTL does this to keep the count off the front of the match loop, and the model follows it. With two banks it never costs another group its bank.
 
@@ -122,6 +124,13 @@ Merging
 -------
 
 Requests of one handle in the match stage in one cycle must always merge. Two groups of one handle in one cycle would each pass the zero check against the same count, which the early-compare variant of case 6 shows. Retries and replays hold a reservation already and never merge, so they may share a cycle with a new group of the same handle.
+
+The waiting register
+--------------------
+
+The waiting register lets the locate stage move on registered state alone. A request that enters it in the cycle that a write takes its handle must be marked as in the locate stage. A copy without that mark let a read of a handle not yet written reach the match with the new cell's count and no directory entry (case 8).
+
+With two reads in flight the waiting register fills only while the match register holds the other read of the same port. The locate stage then never holds behind it, and no other match can change the count of a waiting request. Copies that load the locate request ahead of the waiting one, or that leave the waiting count uncorrected, therefore pass. The testbench checks the first rule. An RTL copy that loads the locate request first fails ``workload``, ``peak``, ``alloc`` and ``fill`` with wrong cells. It does not check the second. An RTL copy with the waiting count left uncorrected passes every run, because a count that is too high changes an outcome only for a read beyond the fanout that waits in the register while another port matches the same handle. A probe that compared every waiting count of the RTL with the count array in every bench run at seed 1 found 799 counts and none wrong, and it found 33 wrong in that copy.
 
 Write waits and read losses
 ---------------------------
@@ -142,8 +151,8 @@ The message model has no timing. Bank conflicts, the copy choice and whether two
 
 The pipeline model was cut down to finish within five minutes. It has two read ports, two handles, two banks of two rows, fanout one or two, and at most two reads in flight over both ports. It leaves out:
 
-* More than two banks. With two banks both banks are forced at every write and the pair is always both of them, so the ranking of the other banks (the banks that the locate stage reads, free rows, the pointer) and the choice among more than two banks in the match are coded but not exercised. A copy with four banks of one row was stopped after 27 minutes with more than 28 million states.
-* More than two reads in flight. A parity error therefore replays at most one younger read, the replay queue never holds more than two entries, and a merged group never runs together with a third read.
+* More than two banks. With two banks both banks are forced at every write and the pair is always both of them, so the ranking of the other banks (the banks that the locate and waiting registers read, free rows, the pointer) and the choice among more than two banks in the match are coded but not exercised. A copy with four banks of one row was stopped after 27 minutes with more than 28 million states.
+* More than two reads in flight. A parity error therefore replays at most one younger read, the replay queue never holds more than two entries, and a merged group never runs together with a third read. The locate stage never holds behind a full waiting register, which needs three reads on one port.
 * More than two handles. Case 3 needs three and was found with a larger copy of an earlier version of the model (three handles, three banks of two rows), which does not finish within five minutes.
 * Fanout three and four, copy B corrupted alone, and more than one corrupted write or over-read per run.
 * The directory's two handles per word, the register ring, resets, counters and the late flag of the served-read count.
@@ -176,10 +185,13 @@ Case 6, held request and a new request of one handle
 Case 7, double error
    A cell of fanout 2 is written with both copies corrupted and read by two ports in the same cycle. Expected: both ports get ``rdN_resp_error`` 12 cycles after the request, UNCORRECTABLE +1, and the handle is freed and reused by the next write.
 
+Case 8, stale read in the waiting register
+   From reset, a write with fanout 1 is presented in cycle 1 and takes handle 0. Port 0 presents a read of handle 0 in cycle 4 and a read of handle 1, not yet written, in cycle 5. A second write is presented in cycle 6. In cycle 7 the read of handle 0 loses the match and holds, the read of handle 1 moves from the locate stage into the waiting register, and the second write is matched and takes handle 1. In the model the pending write's banks keep the first read off, and at full size reads of other cells in the same two banks do the same. Without the mark the read of handle 1 passed the zero check against the new cell's count with no directory entry. Expected: port 0 gets handle 0's cell, then ``rd0_resp_error`` for the read of handle 1 with PROTOCOL_ERRORS +1, and a read of handle 1 presented in the cycle of the second write's response or later gets the new cell.
+
 Comparison with the RTL and the testbench
 =========================================
 
-We compared each decision and each case with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above.
+We compared each decision and each case with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above. The waiting register came after freeze and was compared in the same way. Case 8 has not been run on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +203,14 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
      - Bench run
      - Verdict
    * - Request held in the match when a retry arrives
-     - stays, retry and replays go first, lookup and locate hold
+     - stays, retry and replays go first, the next request moves into the waiting register
      - the same (``from_match`` only with no retry and no replay waiting)
      - none
+     - agrees
+   * - Waiting register
+     - takes the locate request that the match register cannot take, goes into the match ahead of the locate request, count corrected and stale mark set as in the locate stage. Never full together with the locate register
+     - the same (``waiting``), and the locate stage holds behind it
+     - ``workload``, ``peak``, ``merge``, ``alloc``, ``fill``. A count corrected while waiting in ``peak``, ``merge``, ``alloc`` and ``fill``, none with a marked request
      - agrees
    * - Replayed request
      - either copy, no zero check or reservation, never merged, ranked with groups that lost
@@ -248,7 +265,7 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
    * - Case 1
      - error in cycle 8, later read gets the cell
      - the same
-     - none. ``core_reset`` reaches it at seed 8 of seeds 1 to 8
+     - ``core_reset``, with reads of handle 0 accepted from three cycles before the first write after a reset in mid-traffic to one cycle after its response
      - agrees
    * - Case 2
      - over-reads in cycles 8 to 18 refused, write answered in cycle 19
@@ -268,7 +285,7 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
    * - Case 5
      - B's cell in cycle 13, after A's in cycle 12
      - the same
-     - none. ``parity`` never has a grant in the transport cycle
+     - ``parity``, with the younger read presented one to five cycles after the failing one, and once with a merged group
      - agrees
    * - Case 6
      - merged, port 1 refused
@@ -281,4 +298,4 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
      - ``parity``
      - agrees
 
-Every row agrees. Cases 1 and 5 have no bench run, case 6 has none with an over-read, and no run holds a request in the match behind a retry or brings two retries into one match. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank. The specification's sentence that a group with no count left needs no bank, and its statement that the write waits only while no handle is free or a retry needs its bank, leave out the cleared-count group and the one-cycle lag after a rejoin that the RTL and the model share.
+Every row agrees. Case 8 has no bench run, case 6 has none with an over-read, no run holds a request in the match behind a retry or brings two retries into one match, and no run marks a request in the waiting register. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank. The specification's sentence that a group with no count left needs no bank, and its statement that the write waits only while no handle is free or a retry needs its bank, leave out the cleared-count group and the one-cycle lag after a rejoin that the RTL and the model share.

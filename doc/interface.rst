@@ -118,7 +118,7 @@ A write sets the reference count of its handle to ``wr_fanout + 1``. The handle 
 Read ports
 ==========
 
-A request for handle h may be presented in the cycle of h's ``wr_resp_valid`` or later. It is accepted in cycle 0 and, with no bank conflict and no parity error, answered in cycle 7 (``rdN_resp_valid`` high in cycle 7). Each port answers its requests in the order it accepted them. ``rdN_req_ready`` is a register output and falls when the port's two-entry input buffer is full.
+A request for handle h may be presented in the cycle of h's ``wr_resp_valid`` or later. It is accepted in cycle 0 and, with no bank conflict and no parity error, answered in cycle 7 (``rdN_resp_valid`` high in cycle 7). Each port answers its requests in the order it accepted them. ``rdN_req_ready`` is a register output and falls when the port's two-entry input buffer is full. While a request of the port is held in the match stage, up to four more are accepted behind it.
 
 A request is *served in the cycle presented* when its response appears exactly seven cycles after the first cycle in which its valid was high. The testbench measures this figure at the ports.
 

@@ -148,7 +148,25 @@ Read pipeline
      - west
      - the completion count is decremented, or the retry enters the match
 
-A request that loses the match stays in the match stage and competes again in the next cycle. The port's younger requests wait behind it, the lookup and locate stages hold, and ready falls when the input buffer is full. Each port answers in the order it accepted requests. With no bank conflict a group reads the cell's first copy (bank A).
+A request that loses the match stays in the match register and competes again in the next cycle. The port's next request then moves from the locate stage into the port's waiting register, which holds one request beside the match register. The lookup and locate stages hold only while the waiting register is full, and ready falls when the input buffer is full, so a port accepts up to four requests behind a held one. The match register loads from the waiting register when that is full, and from the locate stage otherwise, so order is kept. Each port answers in the order it accepted requests. With no bank conflict a group reads the cell's first copy (bank A).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - Holds
+   * - locate
+     - from the head of the input buffer, when the locate register or the waiting register is empty
+     - handle, stale mark, late flag, reservation count, directory entry and its bank mask
+   * - waiting
+     - from the locate register, when it is empty and the match register does not take the locate request
+     - handle, stale mark, reservation count, directory entry and its bank mask. The late flag is always set
+   * - match
+     - from the waiting register if it is full, else from the locate register, when the match register is empty or its request leaves
+     - handle, refusal flag, late flag, reservation count and rows
+
+The waiting register keeps the front of the port off the match result. Whether the locate stage moves is decided from the locate and waiting valid flags alone, so the input buffer, ``rdN_req_ready``, the directory read address and the locate register never wait on the one-cycle match loop. Only the waiting valid flag, the match register and the candidate depend on the match result.
 
 A read may be presented in the cycle of its handle's ``wr_resp_valid``. The directory and both banks are written at the end of write cycle 2, and such a read does its lookup in write cycle 4 at the earliest, so there is one cycle of margin.
 
@@ -174,11 +192,11 @@ A group takes the rank of its highest-ranked request. The assignment serves as m
 
 The write's banks follow one rule. With 7 or 8 banks the free rows add up to exactly twice the free handles, and the allocator keeps every bank's free rows at or below the number of free handles. To keep it so, a bank whose free rows equal the free handles is forced, and the write must take it. At most two banks can be forced, and whenever a handle is free at least two banks have a free row. With 9 or 10 banks there are always at least 64 + 2H free rows for H free handles, more than one bank can hold, and no bank is forced.
 
-The write's two banks are chosen one cycle ahead of the match and registered, so the match cycle only has to keep reads off them. They are ranked forced banks first, then banks that no request in the locate stage can read, then the banks with the most free rows. Ties go by two pointers that move only while reads are being matched, so after reset the lower bank numbers win. Reads other than parity retries never take the write's banks. A read whose copies both lie in them, or whose free copy another group takes, loses and counts in MATCH_LOSSES. A parity retry ranks above the write, which then waits that cycle. The write therefore waits only while no handle is free, or in a cycle in which a retry needs one of its banks. Each cycle of waiting counts in WRITE_STALLS.
+The write's two banks are chosen one cycle ahead of the match and registered, so the match cycle only has to keep reads off them. They are ranked forced banks first, then banks that no request in a locate or waiting register can read, then the banks with the most free rows. Ties go by two pointers that move only while reads are being matched, so after reset the lower bank numbers win. Reads other than parity retries never take the write's banks. A read whose copies both lie in them, or whose free copy another group takes, loses and counts in MATCH_LOSSES. A parity retry ranks above the write, which then waits that cycle. The write therefore waits only while no handle is free, or in a cycle in which a retry needs one of its banks. Each cycle of waiting counts in WRITE_STALLS.
 
 Choosing the write's banks in the match cycle, after the reads, made the match loop too deep for one cycle (29 gate levels against about 22), and choosing them a cycle later stalled writes near full with handles free. Choosing them a cycle ahead costs read losses instead. The workload run still serves 99.3% of reads in the cycle presented.
 
-Each read port offers the match one candidate: its parity retry, else its next replayed request, else the request in its match register. The candidate's kind, copy, retry group and banks are worked out in the cycle before, from the next state of those registers, and registered, so that the match loop starts from flops. The handle, the rows and the reservation count are taken in the match cycle. The count comes with a zero flag that is found apart from its value, because whether a normal group leaves without a bank depends on it early in the loop.
+Each read port offers the match one candidate: its parity retry, else its next replayed request, else the request in its match register. The candidate's kind, copy, retry group and banks are worked out in the cycle before, from the next state of those registers, and registered, so that the match loop starts from flops. The handle compares that the merge and the count correction make a cycle ahead use the handle that the match register loads, from the waiting register or from the locate stage. The handle, the rows and the reservation count are taken in the match cycle. The count comes with a zero flag that is found apart from its value, because whether a normal group leaves without a bank depends on it early in the loop.
 
 A request in a group that is not given a bank counts once in MATCH_LOSSES for that cycle, whether it lost to another group or to the write. A request that is refused by its count, or held behind a retry on its port, is not a loss.
 
@@ -194,12 +212,12 @@ Reference counts and free
 
 Each handle has two 3-bit counts, both set to ``wr_fanout + 1`` when its write is matched.
 
-- The **reservation count** is read in the lookup stage. The locate and match stages keep it up to date with the count that a write sets and with the decrements of every match of the same handle, so a request is checked against the count that all earlier matches left (review R25). It is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
+- The **reservation count** is read in the lookup stage. The locate, waiting and match registers keep it up to date with the count that a write sets and with the decrements of every match of the same handle, so a request is checked against the count that all earlier matches left (review R25). It is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
 - The **completion count** is decremented in cycle 8 by the number of ports whose response left with the cell, or with the error of a double parity failure. When it steps to zero the handle and its two rows are freed and enter the quarantine.
 
 Two counts are needed because the error flag must leave with the response in cycle 7, while a completion is known in the west only in cycle 8. A single count decremented at completion could not decide the error in time, and a single count decremented at the match would free rows while reads of them are still in flight (review R16). With the reservation taken at the match, reads beyond the fanout are caught before any bank read, so the counts cannot go below zero, and when the completion count reaches zero no read of the handle's rows is left in the pipeline.
 
-A read belongs to the cell that held its handle when the read was accepted. A read accepted before the cycle of the ``wr_resp_valid`` that reallocated its handle is therefore a read beyond the fanout of the previous cell, and is refused even though the new cell's count is nonzero. In the cycle after a write's match, each request for that handle in an input buffer, in the lookup, locate or match stage, or being accepted in that cycle, is marked and refused at the match. This also keeps the directory word that such a request may have sampled during the write from ever being used. A refused request takes part in no bank assignment.
+A read belongs to the cell that held its handle when the read was accepted. A read accepted before the cycle of the ``wr_resp_valid`` that reallocated its handle is therefore a read beyond the fanout of the previous cell, and is refused even though the new cell's count is nonzero. In the cycle after a write's match, each request for that handle in an input buffer, in the lookup or locate stage, in a waiting or match register, or being accepted in that cycle, is marked and refused at the match. This also keeps the directory word that such a request may have sampled during the write from ever being used. A refused request takes part in no bank assignment.
 
 Freed handles and rows pass a quarantine of Q cycles before they rejoin the free maps. Since nothing in the pipeline refers to a handle once its completion count is zero, the quarantine is a margin that the pipeline model checks, and Q is taken from that model.
 
@@ -232,7 +250,7 @@ A group whose row fails parity is retried once from the other copy, ahead of eve
      - the spine drops each later response of these ports until the retry's own response
    * - 8
      - the retry enters the match with only the other copy as a candidate
-     - the ports' lookup and locate stages hold, and a request already in the match stage waits behind the replayed ones
+     - the ports' next requests fill their waiting registers and then hold in the locate and lookup stages, and a request already in the match stage waits behind the replayed ones
    * - 9 to 11
      - bank, select and check
      - replayed requests match one per cycle behind the retry
@@ -436,9 +454,11 @@ With height 1.3 times the width, the core is about 170 um wide and 221 um tall. 
 RTL freeze
 ----------
 
-The RTL is frozen at commit f6719dd (``rtl/`` and ``macros/`` unchanged since). Its scan netlist measures 7,382.2 um2 of standard cells beside 12,016.3 um2 of macros, so at 56% the core is 163.242 x 212.220 um (34,643.2 um2, height over width 1.300) and the die, with 1.08 um at the sides and 1.35 um at top and bottom for the pins, is 165.402 x 214.920 um (35,548.2 um2). The sign-off configuration holds the core to these figures as goals. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+The RTL was frozen at commit f6719dd. Its scan netlist measures 7,382.2 um2 of standard cells beside 12,016.3 um2 of macros, so at 56% the core is 163.242 x 212.220 um (34,643.2 um2, height over width 1.300) and the die, with 1.08 um at the sides and 1.35 um at top and bottom for the pins, is 165.402 x 214.920 um (35,548.2 um2). The sign-off configuration holds the core to these figures as goals. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-A column of four banks is 187.2 um tall, which leaves about 34 um at the south for the clock entry, the ring node and the south pins. The banks in a column abut, and each column has a placement keep-out of 2 um. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
+The RTL changed once after freeze, in the read ports. The routed setup report of the first full pass (``runs/05_first_full_pass.rst``, Routed timing) misses by 267.2 ps at the slow corner, and its worst paths run from one port's registered candidate through the matcher and the match result into another port's locate register, input buffer and ``rdN_req_ready``. The match result fanned out into every port's front stages, because the locate stage moved only when the match register was freed. We added the waiting register (see Read pipeline), so the front stages move on registered state and the loop ends at the match registers, the waiting valid flags and the candidates. The latency without contention, the order of responses and the rules for their outcomes are unchanged. A port now accepts one request more behind a held request before ``rdN_req_ready`` falls, and the write's bank ranking also keeps out of the banks of a waiting request. The scan netlist grows from 7,382.2 to 7,485.3 um2 (45 flops per port and their compares), and the outline stays as fixed at freeze, which puts the starting utilization at 56.3%.
+
+The floorplan script places the core at these figures (3,023 sites by 786 rows) and only reports the utilization that the netlist gives. The banks of a column stand 1.08 um apart. Each bank's lowest output pin (``rd_out[0]``) lies 48 nm above its bottom edge, and in the first full pass its M4 wire broke the spacing rule to the bank abutting below in every column, which detailed routing could not mend. No row reaches into the gap, so it is routing space only. A column of four banks is then 190.44 um tall, which leaves 21.78 um at the south for the clock entry, the ring node and the south pins. Each column has a placement keep-out of 2 um. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
 
 The zone widths follow from what each zone has to hold.
 

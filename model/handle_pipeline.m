@@ -58,12 +58,12 @@ type
     bad: boolean;
   end;
 
-  -- input buffer, locate and match registers
+  -- input buffer, locate, waiting and match registers
   request_t: record
     valid: boolean;
     handle: handle_t;
     seq: seq_t;
-    stale: boolean;             -- input buffer and locate: its handle was reallocated
+    stale: boolean;             -- before the match: its handle was reallocated
     dead: boolean;              -- match: refused whatever the count
     count: count_t;             -- before the updates registered by the last match
     location: array[copy_t] of location_t;
@@ -125,6 +125,7 @@ type
   port_state_t: record
     skid: array[0..1] of request_t;
     locate: request_t;
+    waiting: request_t;         -- behind a held match register, always late
     match: request_t;
     losses: losses_t;           -- matches lost in a row
     replay: array[replay_index_t] of replay_entry_t;
@@ -354,6 +355,7 @@ begin
   if s.port[p].skid[0].valid then n := n + 1; end;
   if s.port[p].skid[1].valid then n := n + 1; end;
   if s.port[p].locate.valid then n := n + 1; end;
+  if s.port[p].waiting.valid then n := n + 1; end;
   if s.port[p].match.valid then n := n + 1; end;
   if s.port[p].retry.valid then n := n + 1; end;
   if s.port[p].transport.valid then n := n + 1; end;
@@ -570,6 +572,7 @@ var cur: state_t;
     -- registers
     match_free: boolean;
     locate_free: boolean;
+    arriving: request_t;
     request: request_t;
     count: count_t;
     entry: replay_entry_t;
@@ -1189,6 +1192,13 @@ begin
           end;
         end;
       end;
+      if cur.port[p].waiting.valid & !cur.port[p].waiting.stale then
+        if !isundefined(cur.port[p].waiting.location[0].bank) then
+          for c: copy_t do
+            avoid[cur.port[p].waiting.location[c].bank] := true;
+          end;
+        end;
+      end;
     end;
     st.pair_valid := usable_count >= 2;
     for bb: bank_t do
@@ -1200,7 +1210,7 @@ begin
       end;
     end;
     -- A bank is in the pair when at most one usable bank ranks ahead of it:
-    -- forced first, then not read from the locate stage, then most rows
+    -- forced first, then not read from the locate or waiting register, then most rows
     -- left, then nearest the pointer.
     for bb: bank_t do
       ahead := 0;
@@ -1322,18 +1332,26 @@ begin
     st.port[p].replay_fill := fill;
   end;
 
-  -- LOOKUP, LOCATE AND MATCH ADVANCE
+  -- LOOKUP, LOCATE, WAITING AND MATCH ADVANCE
 
   reallocated := false;
   for p: port_t do
+    assert !cur.port[p].waiting.valid | cur.port[p].match.valid
+      "order: a waiting request with the match register empty";
     match_free := !cur.port[p].match.valid | (from_match[p] & leave[p]);
-    locate_free := !cur.port[p].locate.valid | match_free;
+    locate_free := !cur.port[p].locate.valid | !cur.port[p].waiting.valid;
     st.port[p].skid := cur.port[p].skid;
+    if cur.port[p].waiting.valid then
+      arriving := cur.port[p].waiting;
+    else
+      arriving := cur.port[p].locate;
+    end;
 
     -- Match register: the count follows the last match, and a count seen at
     -- zero or a reallocated handle refuses the request for good.
     if match_free then
-      request := cur.port[p].locate;
+      request := arriving;
+      cover "match register loads the waiting request" cur.port[p].waiting.valid;
       if request.valid then
         if !request.stale then
           request.count := corrected(cur, request.handle, request.count);
@@ -1360,6 +1378,25 @@ begin
       end;
     end;
     st.port[p].match := request;
+
+    -- Waiting register: takes the locate request that the match register
+    -- cannot take, and empties when the match register takes it.
+    if match_free | !arriving.valid then
+      request := empty_request();
+    else
+      request := arriving;
+      cover "request waits behind a held match register" !cur.port[p].waiting.valid;
+      if !request.stale then
+        request.count := corrected(cur, request.handle, request.count);
+      end;
+      reallocated := reallocated | (!request.stale & advance & write_handle = request.handle);
+      request.stale := request.stale | (advance & write_handle = request.handle);
+      if request.stale then
+        undefine request.count;
+        undefine request.location;
+      end;
+    end;
+    st.port[p].waiting := request;
 
     -- Locate register, with the count read at lookup
     if locate_free then
@@ -1415,6 +1452,7 @@ begin
         if st.port[p].skid[k].valid then st.port[p].skid[k].seq := st.port[p].skid[k].seq - 1; end;
       end;
       if st.port[p].locate.valid then st.port[p].locate.seq := st.port[p].locate.seq - 1; end;
+      if st.port[p].waiting.valid then st.port[p].waiting.seq := st.port[p].waiting.seq - 1; end;
       if st.port[p].match.valid then st.port[p].match.seq := st.port[p].match.seq - 1; end;
       for i: replay_index_t do
         if i < st.port[p].replay_fill then
@@ -1524,6 +1562,7 @@ begin
       st.port[p].skid[k] := empty_request();
     end;
     st.port[p].locate := empty_request();
+    st.port[p].waiting := empty_request();
     st.port[p].match := empty_request();
     st.port[p].losses := 0;
     st.port[p].replay_fill := 0;

@@ -213,7 +213,7 @@ module erica_pb
   candidate_t [PORTS-1:0]    candidate;
   logic [7:0]                candidate_handle [PORTS];
   logic [7:0]                match_handle     [PORTS];
-  logic [7:0]                locate_handle    [PORTS];
+  logic [7:0]                arriving_handle  [PORTS];
   logic [PORTS-1:0]          match_loads;
   logic [PORTS-1:0]          served;
 
@@ -244,7 +244,7 @@ module erica_pb
       .retry_waiting    (retry_waiting[port]),
       .retry_bank       (retry_bank[port]),
       .match_handle     (match_handle[port]),
-      .locate_handle    (locate_handle[port]),
+      .arriving_handle  (arriving_handle[port]),
       .match_loads      (match_loads[port]),
       .locate_banks     (locate_banks[port]),
       .candidate        (candidate[port]),
@@ -259,18 +259,18 @@ module erica_pb
   erica_pb_matcher #(
     .NUM_BANKS (NUM_BANKS)
   ) u_matcher (
-    .clk           (core_clk),
-    .rst_n         (core_logic_rst_n),
-    .candidate     (candidate),
-    .match_handle  (match_handle),
-    .locate_handle (locate_handle),
-    .match_loads   (match_loads),
-    .bank_open     (bank_open),
-    .leave         (leave),
-    .served        (served),
-    .op            (op),
-    .taken         (taken),
-    .losses        (match_losses)
+    .clk             (core_clk),
+    .rst_n           (core_logic_rst_n),
+    .candidate       (candidate),
+    .match_handle    (match_handle),
+    .arriving_handle (arriving_handle),
+    .match_loads     (match_loads),
+    .bank_open       (bank_open),
+    .leave           (leave),
+    .served          (served),
+    .op              (op),
+    .taken           (taken),
+    .losses          (match_losses)
   );
 
   // REFERENCE COUNTS

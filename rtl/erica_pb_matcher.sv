@@ -9,15 +9,15 @@ module erica_pb_matcher
   input  logic                      rst_n,
 
   input  candidate_t [PORTS-1:0]    candidate,
-  input  logic [7:0]                match_handle  [PORTS],   // handles in the ports' match registers
-  input  logic [7:0]                locate_handle [PORTS],
-  input  logic [PORTS-1:0]          match_loads,             // a match register takes the locate handle
-  input  logic [NUM_BANKS-1:0]      bank_open,               // banks not held for the write
+  input  logic [7:0]                match_handle    [PORTS],   // handles in the ports' match registers
+  input  logic [7:0]                arriving_handle [PORTS],   // handles that the match registers load next
+  input  logic [PORTS-1:0]          match_loads,               // a match register loads at this edge
+  input  logic [NUM_BANKS-1:0]      bank_open,                 // banks not held for the write
 
   output logic [PORTS-1:0]          leave,
   output logic [PORTS-1:0]          served,
-  output read_op_t [PORTS-1:0]      op,                      // bank stage
-  output count_update_t [PORTS-1:0] taken,                   // new reservation counts, by group leader
+  output read_op_t [PORTS-1:0]      op,                        // bank stage
+  output count_update_t [PORTS-1:0] taken,                     // new reservation counts, by group leader
   output logic [2:0]                losses
 );
 
@@ -79,8 +79,8 @@ module erica_pb_matcher
     for (int port = 0; port < PORTS; port++) begin
       held_equal[port] <= equal[port];
       for (int other = 0; other < PORTS; other++) begin
-        new_held[port][other]  <= locate_handle[port] == match_handle[other];
-        new_equal[port][other] <= locate_handle[port] == locate_handle[other];
+        new_held[port][other]  <= arriving_handle[port] == match_handle[other];
+        new_equal[port][other] <= arriving_handle[port] == arriving_handle[other];
       end
     end
     loaded <= match_loads;

@@ -1,4 +1,4 @@
-// Read port front end: input buffer, directory lookup, match register, parity retry and replay queue.
+// Read port front end: input buffer, directory lookup, waiting and match registers, parity retry and replay queue.
 
 module erica_pb_read_port
   import erica_pb_pkg::*;
@@ -32,9 +32,9 @@ module erica_pb_read_port
   output bank_mask_t                retry_bank,
 
   output logic [7:0]                match_handle,
-  output logic [7:0]                locate_handle,
-  output logic                      match_loads,        // the match register takes the locate request
-  output bank_mask_t                locate_banks,       // banks that the locate request may read
+  output logic [7:0]                arriving_handle,    // handle that the match register loads next
+  output logic                      match_loads,        // the match register loads at this edge
+  output bank_mask_t                locate_banks,       // banks that the locate and waiting requests may read
 
   output candidate_t                candidate,
   input  logic                      leave,              // the candidate leaves the match stage
@@ -172,11 +172,14 @@ module erica_pb_read_port
   locate_t    locate;
   location_t  looked_up;
   bank_mask_t looked_up_banks;
+  location_t  located;
+  bank_mask_t located_banks;
   logic       match_free;
 
   assign looked_up       = locate.handle[0] ? dir_read_data[51:32] : dir_read_data[19:0];
   assign looked_up_banks = locate.handle[0] ? dir_read_data[63:52] : dir_read_data[31:20];
-  assign locate_free = ~locate.valid | match_free;
+  assign located         = locate.fresh ? looked_up : locate.location;
+  assign located_banks   = locate.fresh ? looked_up_banks : locate.banks;
 
   // The reservation count is read in the lookup stage and kept up to date in
   // the locate register, so that its multiplexer stays out of the locate
@@ -219,8 +222,60 @@ module erica_pb_read_port
     end
   end
 
-  // The next write keeps out of the banks that this request may read.
-  assign locate_banks = (locate.valid & ~locate.stale) ? (locate.fresh ? looked_up_banks : locate.banks) : '0;
+  // WAITING REGISTER
+  // A request that the match register cannot take moves on into the waiting
+  // register, and the locate stage holds only while that register is full.
+  // No stage before the match then waits on the match result, which comes
+  // late in the cycle. The waiting request is older than the locate one and
+  // is loaded first. It fills only while empty, so its data registers load on
+  // registered state alone.
+  typedef struct packed {
+    logic       valid;
+    logic       stale;
+    logic [7:0] handle;
+    location_t  location;
+    bank_mask_t banks;
+    logic [2:0] count;     // reservation count after the updates now pending
+  } waiting_t;
+
+  waiting_t   waiting;
+  logic [2:0] waiting_count;
+  logic       arriving_valid;
+  logic       arriving_stale;
+  logic       arriving_late;
+  logic [2:0] arriving_count;
+
+  assign locate_free     = ~locate.valid | ~waiting.valid;
+  assign waiting_count   = corrected_count(waiting.handle, waiting.count, write_set, taken);
+  assign arriving_valid  = waiting.valid | locate.valid;
+  assign arriving_handle = waiting.valid ? waiting.handle : locate.handle;
+  assign arriving_stale  = waiting.valid ? waiting.stale : locate.stale;
+  assign arriving_late   = waiting.valid | locate.late;
+  assign arriving_count  = waiting.valid ? waiting_count : locate_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting.valid <= 1'b0;
+    end else begin
+      waiting.valid <= arriving_valid & ~match_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!waiting.valid) begin
+      waiting.stale    <= locate.stale | reused(locate.handle);
+      waiting.handle   <= locate.handle;
+      waiting.location <= located;
+      waiting.banks    <= located_banks;
+    end else begin
+      waiting.stale    <= waiting.stale | reused(waiting.handle);
+    end
+    waiting.count <= arriving_count;
+  end
+
+  // The next write keeps out of the banks that these requests may read.
+  assign locate_banks = ((locate.valid & ~locate.stale) ? located_banks : '0)
+                      | ((waiting.valid & ~waiting.stale) ? waiting.banks : '0);
 
   // MATCH REGISTER
   // The count register holds the reservation count before the updates of the
@@ -237,7 +292,6 @@ module erica_pb_read_port
   match_t           match;
   location_t        match_location;
   logic [2:0]       match_count;
-  logic [2:0]       arriving_count;
   logic             arriving_dead;
   location_t        arriving_location;
   logic [PORTS-1:0] taken_valid;
@@ -262,10 +316,10 @@ module erica_pb_read_port
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      new_taken_hit[port]  <= locate.handle == candidate_handle[port];
+      new_taken_hit[port]  <= arriving_handle == candidate_handle[port];
       held_taken_hit[port] <= match_handle == candidate_handle[port];
     end
-    new_set_hit  <= locate.handle == alloc_handle;
+    new_set_hit  <= arriving_handle == alloc_handle;
     held_set_hit <= match_handle == alloc_handle;
     match_new    <= match_free;
   end
@@ -299,16 +353,15 @@ module erica_pb_read_port
   end
 
   // A request refused at load carries no directory data, which may be unknown.
-  assign arriving_count = locate_count;
-  assign arriving_dead  = locate.stale | reused(locate.handle) | (arriving_count == 3'd0);
+  assign arriving_dead = arriving_stale | reused(arriving_handle) | (arriving_count == 3'd0);
 
   always_comb begin
     if (arriving_dead) begin
       arriving_location = '0;
-    end else if (locate.fresh) begin
-      arriving_location = looked_up;
+    end else if (waiting.valid) begin
+      arriving_location = waiting.location;
     end else begin
-      arriving_location = locate.location;
+      arriving_location = located;
     end
   end
 
@@ -316,14 +369,14 @@ module erica_pb_read_port
     if (!rst_n) begin
       match.valid <= 1'b0;
     end else if (match_free) begin
-      match.valid <= locate.valid;
+      match.valid <= arriving_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (match_free) begin
       match.dead  <= arriving_dead;
-      match.late  <= locate.late;
+      match.late  <= arriving_late;
       match.count <= arriving_count;
     end else begin
       match.dead  <= match.dead | reused(match_handle) | (match_count == 3'd0);
@@ -344,12 +397,11 @@ module erica_pb_read_port
   );
 
   always_ff @(posedge match_clk) begin
-    match_handle   <= locate.handle;
+    match_handle   <= arriving_handle;
     match_location <= arriving_location;
   end
 
-  assign locate_handle = locate.handle;
-  assign match_loads   = match_free;
+  assign match_loads = match_free;
 
   // RETRY REGISTER
   retry_record_t retry;
@@ -397,8 +449,8 @@ module erica_pb_read_port
   logic       from_replay;
   logic       sent;
   logic       kept;
-  logic [2:0] waiting_if_held;
-  logic [2:0] waiting_if_left;
+  logic [2:0] replays_if_held;
+  logic [2:0] replays_if_left;
 
   assign from_replay      = ~retry.valid & replay_ready;
   assign from_match       = ~retry.valid & ~replay_ready;
@@ -410,11 +462,11 @@ module erica_pb_read_port
   // so that leave only picks one of them.
   always_comb begin
     if (retry_in.valid) begin
-      waiting_if_held = replay_tail - replay_head_next;
-      waiting_if_left = replay_tail + {2'b00, from_match} - replay_head_next;
+      replays_if_held = replay_tail - replay_head_next;
+      replays_if_left = replay_tail + {2'b00, from_match} - replay_head_next;
     end else begin
-      waiting_if_held = replay_tail - replay_send;
-      waiting_if_left = replay_tail - replay_send - {2'b00, from_replay};
+      replays_if_held = replay_tail - replay_send;
+      replays_if_left = replay_tail - replay_send - {2'b00, from_replay};
     end
   end
 
@@ -428,7 +480,7 @@ module erica_pb_read_port
     end else begin
       replay_head  <= replay_head_next;
       replay_tail  <= replay_tail + {2'b00, kept};
-      replay_ready <= leave ? (waiting_if_left != 3'd0) : (waiting_if_held != 3'd0);
+      replay_ready <= leave ? (replays_if_left != 3'd0) : (replays_if_held != 3'd0);
       if (retry_in.valid) begin
         replay_send <= replay_head_next;
         recent      <= '0;
@@ -501,24 +553,24 @@ module erica_pb_read_port
     replay_index      = replay_send[1:0];
     loads             = ~match.valid;
     candidate_if_held = offer(retry_in.valid | retry.valid,
-                              ~(retry_in.valid | retry.valid) & (waiting_if_held != 3'd0), retry_next,
+                              ~(retry_in.valid | retry.valid) & (replays_if_held != 3'd0), retry_next,
                               replay_error[replay_index], replay_handle[replay_index],
                               replay_location[replay_index],
-                              loads ? locate.valid : match.valid,
+                              loads ? arriving_valid : match.valid,
                               loads ? arriving_dead : held_dead,
-                              loads ? locate.late : 1'b1,
-                              loads ? locate.handle : match_handle,
+                              loads ? arriving_late : 1'b1,
+                              loads ? arriving_handle : match_handle,
                               loads ? arriving_location : match_location);
 
     replay_index      = replay_send[1:0] + {1'b0, ~retry.valid};
     loads             = ~match.valid | from_match;
-    candidate_if_left = offer(retry_in.valid, ~retry_in.valid & (waiting_if_left != 3'd0), retry_next,
+    candidate_if_left = offer(retry_in.valid, ~retry_in.valid & (replays_if_left != 3'd0), retry_next,
                               replay_error[replay_index], replay_handle[replay_index],
                               replay_location[replay_index],
-                              loads ? locate.valid : match.valid,
+                              loads ? arriving_valid : match.valid,
                               loads ? arriving_dead : held_dead,
-                              loads ? locate.late : 1'b1,
-                              loads ? locate.handle : match_handle,
+                              loads ? arriving_late : 1'b1,
+                              loads ? arriving_handle : match_handle,
                               loads ? arriving_location : match_location);
 
     candidate_next = leave ? candidate_if_left : candidate_if_held;
@@ -555,6 +607,9 @@ module erica_pb_read_port
   end
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n) !waiting.valid || match.valid)
+    else $error("waiting request with the match register empty");
+
   assert property (@(posedge clk) disable iff (!rst_n)
     !retry_in.valid || !retry.valid || (from_retry && leave))
     else $error("second parity retry on one port");
