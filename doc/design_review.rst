@@ -97,7 +97,7 @@ The design was reviewed from the requirements and the specification alone, befor
      - Handle h is freed and given to a new cell. A read of h accepted before the new write's response looks up the old directory entry, but reaches the match after the new write has set the counts, so it reads the old rows and takes one of the new cell's reads.
      - serious
      - A read of h accepted before the cycle of the ``wr_resp_valid`` that reallocated h is refused with ``rdN_resp_error``. The write's handle is compared with the handles held in every read port's stages from acceptance to the match.
-     - ``overread``
+     - ``overread``, ``core_reset`` (reads of handle 0 at every lag from three cycles before the first write after a reset to its response). ``core_reset`` is seen to fail when the locate register does not take the mark of a write matched in its load cycle
    * - R18
      - Five handles are free, bank 0 holds five free rows (so it is forced), bank 1 three and bank 2 two. Two reads whose copies both lie in banks 1 and 2 leave the write a single bank, so it stalls with handles free, against R9's promise.
      - minor

@@ -1561,9 +1561,84 @@ module erica_pb_tb;
         check_corrected($sformatf("refused reads behind a retry, round %0d", round), copy == 1 ? 1 : 0, counts);
       end
     end
+    transport_grant(counts);
     $display("parity: CORRECTED moved in banks %b", banks_corrected);
     check_registers("parity");
     clear_counters("parity");
+  endtask
+
+  // A read granted in the cycle in which an older read's parity failure crosses to the west zone
+  // is the last one that the replay queue must keep. Port 0 reads a cell whose first copy is bad,
+  // then another cell one to five cycles later, alone in the match. The last variant adds port 1
+  // to the failing group. A read that loses no match is granted three cycles after acceptance,
+  // and the failure crosses four cycles after the failing read's grant.
+  task automatic transport_grant(ref int counts [BANKS]);
+    int        lags [6] = '{1, 2, 3, 4, 5, 4};
+    int        aimed = 0;
+    write_item x;
+    write_item plain;
+    read_item  first;
+    read_item  partner;
+    read_item  younger;
+    int        lost_before;
+    int        lost_after;
+    int        a;
+    int        grant;
+    int        transport;
+    write_policy = POLICY_HOLD;
+    foreach (lags[v]) begin
+      bit merged = v == 5;
+      plain = queue_write(2, core_cycle + 1);
+      wait_answered(plain);
+      inject_next_write(1, $urandom_range(247, 0), merged ? 3 : 2, x);
+      answered.delete();
+      ring_read(REG_MATCH_LOSSES, lost_before);
+      a = core_cycle + 2;
+      first = queue_read(0, x.handle, a, EXPECT_DATA, TIMING_LATE);
+      if (merged) partner = queue_read(1, x.handle, a, EXPECT_DATA, TIMING_LATE);
+      younger = queue_read(0, plain.handle, a + lags[v], EXPECT_DATA);
+      drain();
+      ring_read(REG_MATCH_LOSSES, lost_after);
+
+      // timing at the ports
+      if (first.accepted != a || younger.accepted != a + lags[v])
+        fail($sformatf("transport case %0d: reads accepted in cycles %0d and %0d, presented in %0d and %0d",
+                       v, first.accepted, younger.accepted, a, a + lags[v]));
+      if (first.answered - first.accepted != READ_LATENCY + 5)
+        fail($sformatf("transport case %0d: retried read answered %0d cycles after acceptance, expected %0d",
+                       v, first.answered - first.accepted, READ_LATENCY + 5));
+      if (lags[v] <= 4 && younger.answered != first.answered + 1)
+        fail($sformatf("transport case %0d: younger read answered in cycle %0d, expected %0d, one cycle after the retry",
+                       v, younger.answered, first.answered + 1));
+      if (merged && partner.answered != first.answered)
+        fail($sformatf("transport case %0d: port 1 of the retried group answered in cycle %0d, port 0 in %0d",
+                       v, partner.answered, first.answered));
+      if (lost_after != lost_before)
+        fail($sformatf("transport case %0d: MATCH_LOSSES moved by %0d with no contention", v, lost_after - lost_before));
+
+      // With no loss, a younger read in the match stage before the failure arrives is granted there.
+      grant = younger.accepted + 3;
+      transport = first.accepted + 3 + 4;
+      if (grant == transport && lost_after == lost_before) aimed++;
+      $display("parity: transport case %0d, retried read accepted in cycle %0d answered in %0d, younger read accepted in %0d in the match stage from %0d (failure crosses in %0d) answered in %0d, MATCH_LOSSES +%0d",
+               v, first.accepted, first.answered, younger.accepted, grant, transport, younger.answered, lost_after - lost_before);
+
+      // The last reads of both cells get data, so neither count fell twice. The bad copy is
+      // retried again.
+      void'(queue_read(2, x.handle, core_cycle + 1, EXPECT_DATA, TIMING_LATE));
+      void'(queue_read(3, plain.handle, core_cycle + 2, EXPECT_DATA));
+      drain();
+      check_corrected($sformatf("transport case %0d", v), 2, counts);
+    end
+    $display("parity: %0d reads granted in the transport cycle of a retry on their port", aimed);
+    if (aimed != 2) fail($sformatf("parity: %0d reads granted in the transport cycle of a retry, expected 2", aimed));
+  endtask
+
+  task automatic run_transport();
+    int counts [BANKS];
+    read_corrected(counts);
+    transport_grant(counts);
+    check_registers("transport");
   endtask
 
   // FILL
@@ -1999,6 +2074,8 @@ module erica_pb_tb;
     drain();
     ring_background = 0;
     check_registers("after the first core reset");
+    stale_after_reset();
+    check_registers("after a reset in mid-traffic");
 
     // reset with the core left idle afterwards: every register reads zero
     write_stream = 1;
@@ -2055,6 +2132,107 @@ module erica_pb_tb;
     end
     wait_ring_cycles(4);
     check_registers("after the swept resets");
+  endtask
+
+  // A core reset falls in mid-traffic. After the window, reads of handle 0, which the first write
+  // after the reset takes, are accepted from three cycles before that write to one cycle after its
+  // response. Those accepted before the response belong to no cell and must be refused on time.
+  // The read one cycle before the write is the handle model's case 1. From the write's own cycle
+  // on, the reads carry the write's count from the lookup, and only the stale mark refuses them.
+  task automatic stale_after_reset();
+    int        lags [8] = '{-3, -2, -1, 0, 1, 2, 3, 4};
+    int        ports [8] = '{0, 2, 1, 3, 0, 1, 2, 3};
+    read_item  probes [8];
+    write_item w;
+    write_item cells [$];
+    write_item extra [4];
+    int        in_flight = 0;
+    int        fall;
+    int        rise;
+    int        start;
+    int        refused = 0;
+    int        served = 0;
+    int        taken = 0;
+    int        value;
+
+    // traffic with reads due over the next 40 cycles
+    write_policy = POLICY_DELAYED;
+    delay_low = 0;
+    delay_high = 40;
+    stream_fanout_low = 1;
+    stream_fanout_high = 4;
+    write_stream = 1;
+    wait_cycles(200);
+    core_reset_assert();
+    fall = core_fall[core_fall.size() - 1];
+    for (int p = 0; p < 4; p++) in_flight += reads_in_flight[p].size();
+    wait_until_cycle(fall + 3);
+    write_stream = 0;
+    write_policy = POLICY_HOLD;
+    write_queue.delete();
+    for (int p = 0; p < 4; p++) read_queue[p].delete();
+    answered.delete();
+
+    // probes, queued through the reset
+    start = fall + 3 + RESET_HOLD + 1 + 3 + 3;
+    w = queue_write(2, start);
+    foreach (lags[i])
+      probes[i] = queue_read(ports[i], 0, start + lags[i], lags[i] < WRITE_LATENCY ? EXPECT_ERROR : EXPECT_ANY, TIMING_ON_TIME);
+    wait_cycles(RESET_HOLD);
+    core_reset_release();
+    rise = core_rise[core_rise.size() - 1];
+    if (start != rise + 6) fail($sformatf("core reset released in cycle %0d, not %0d", rise, start - 6));
+    wait_answered(w);
+    drain();
+    if (w.accepted != start || w.answered != start + WRITE_LATENCY)
+      fail($sformatf("first write after the reset accepted in cycle %0d and answered in %0d, expected %0d and %0d",
+                     w.accepted, w.answered, start, start + WRITE_LATENCY));
+    foreach (probes[i]) begin
+      if (probes[i].accepted != start + lags[i])
+        fail($sformatf("port %0d read of handle 0 accepted in cycle %0d, presented in %0d", ports[i], probes[i].accepted, start + lags[i]));
+      if (probes[i].handle != w.handle) continue;
+      if (probes[i].accepted >= w.accepted - 1 && probes[i].accepted < w.answered && probes[i].error) refused++;
+      if (probes[i].accepted >= w.answered && !probes[i].error) served++;
+    end
+    $display("core_reset: %0d reads in flight at the reset; the first write after it took handle %0d, %0d reads of it accepted from the cycle before the write to the cycle before its response were refused, %0d from the response on were served",
+             in_flight, w.handle, refused, served);
+    if (in_flight < 4) fail($sformatf("core_reset: only %0d reads in flight when the reset fell", in_flight));
+    if (refused != 4 || served != 2)
+      fail($sformatf("core_reset: the reads of handle 0 met the first write after the reset in %0d refused and %0d served reads, expected 4 and 2", refused, served));
+    answered.delete();
+
+    // Every handle is free after the reset. A full buffer's worth of writes goes through without
+    // a wait, and the next write waits for a handle.
+    wait_cycles(QUARANTINE_BOUND);
+    start = core_cycle + 1;
+    for (int i = 0; i < CAPACITY; i++) void'(queue_write(1, start));
+    drain();
+    cells = answered;
+    answered.delete();
+    foreach (cells[i])
+      if (cells[i].accepted != start + i || cells[i].answered != start + i + WRITE_LATENCY) begin
+        fail($sformatf("write %0d after the reset accepted in cycle %0d and answered in %0d, expected %0d and %0d",
+                       i, cells[i].accepted, cells[i].answered, start + i, start + i + WRITE_LATENCY));
+        break;
+      end
+    ring_read(REG_RESIDENT, value);
+    if (value != CAPACITY) fail($sformatf("RESIDENT reads %0d with the buffer full after a reset, expected %0d", value, CAPACITY));
+    foreach (extra[k]) extra[k] = queue_write(1, core_cycle + 1);
+    wait_cycles(24);
+    foreach (extra[k]) if (extra[k].accepted >= 0) taken++;
+    if (extra[0].answered >= 0 || taken < 2 || taken > 3)
+      fail($sformatf("writes to a full buffer after a reset: %0d of 4 accepted, the first answered in cycle %0d; expected 2 or 3 and none answered",
+                     taken, extra[0].answered));
+    void'(queue_read(0, cells[0].handle, core_cycle + 1, EXPECT_DATA));
+    wait_answered(extra[0]);
+    finish_resident();
+    finish_resident();
+    answered.delete();
+  endtask
+
+  task automatic run_stale_reset();
+    stale_after_reset();
+    check_registers("after a reset in mid-traffic");
   endtask
 
   // After a core reset, and until a read is matched, the banks of a write follow from the free
@@ -2653,6 +2831,8 @@ module erica_pb_tb;
       "excess":     run_excess();
       "ring_abort": run_ring_abort();
       "answered":   run_answered();
+      "stale_reset": run_stale_reset();
+      "transport":  run_transport();
       "review": begin
         run_lowfree();
         run_excess();
