@@ -79,17 +79,102 @@ own-checks:
 	  && $(CHECK_FLOORPLAN) $(BUILD)/checks/final_layout.json --routed \
 	       $(addprefix --settings ,flow/config.mk $(FLOORPLAN_SETTINGS)) \
 	  || failed="$$failed layout"; \
+	$(MAKE) check-abstract || failed="$$failed abstract"; \
+	$(MAKE) test-handoff-checks || failed="$$failed handoff-bad-inputs"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
 
 # HAND-OFF VIEWS
-# One session per corner, so that each timing view has its own corner's delays.
-$(BUILD)/flow/erica_pb.lef: $(BUILD)/flow/final.odb flow/views.tcl flow/erica_pb.sdc
-	$(call run_backend,views,7_views_slow,VIEW_CORNER=slow)
-	$(call run_backend,views,7_views_fast,VIEW_CORNER=fast)
+# One session per corner, so that each timing view has its own corner's delays, and
+# one per mode for the standalone constraints, which read the slow session's SPEF.
+VIEWS_DIR := $(BUILD)/views
+VIEW_THREADS := 4
+
+define run_views
+@mkdir -p $(FLOW_RESULTS)/logs
+$(BACKEND_ENV) VIEWS_DIR=$(VIEWS_DIR) $(2) openroad -exit -no_init -threads $(VIEW_THREADS) \
+  -log $(FLOW_RESULTS)/logs/$(1).log flow/views.tcl || { rm -f $@; exit 1; }
+endef
+
+$(VIEWS_DIR)/erica_pb_slow.lib: $(BUILD)/flow/final.odb flow/views.tcl flow/erica_pb.sdc
+	$(call run_views,7_views_slow,VIEW_CORNER=slow)
+
+$(VIEWS_DIR)/erica_pb_fast.lib: $(BUILD)/flow/final.odb flow/views.tcl flow/erica_pb.sdc
+	$(call run_views,7_views_fast,VIEW_CORNER=fast)
+
+$(VIEWS_DIR)/erica_pb_%.sdc: $(VIEWS_DIR)/erica_pb_slow.lib scripts/check_standalone_sdc.tcl
+	$(call run_views,7_views_$*_sdc,VIEW_MODE=$*)
+	tclsh scripts/check_standalone_sdc.tcl $@ || { rm -f $@; exit 1; }
 
 .PHONY: views
-views: $(BUILD)/flow/erica_pb.lef
+views: $(VIEWS_DIR)/erica_pb_slow.lib $(VIEWS_DIR)/erica_pb_fast.lib \
+       $(VIEWS_DIR)/erica_pb_func.sdc $(VIEWS_DIR)/erica_pb_shift.sdc
+
+# ABSTRACT AGAINST THE BLOCK
+# The block's port timing on its SPEF and the abstract's, both at zero port delays
+# in functional mode, compared port by port at each corner.
+ABSTRACT_CHECKS := $(BUILD)/checks/abstract
+abstract_libs = CORNER_LIBS='$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))' ABSTRACT_SDC=$(VIEWS_DIR)/erica_pb_func.sdc
+ABSTRACT_PAIRS = $(foreach corner,slow fast,$(corner):$(ABSTRACT_CHECKS)/block_$(corner).tsv:$(ABSTRACT_CHECKS)/abstract_$(corner).tsv)
+
+$(ABSTRACT_CHECKS)/block_%.tsv: $(BUILD)/flow/final.odb $(VIEWS_DIR)/erica_pb_%.lib $(VIEWS_DIR)/erica_pb_func.sdc \
+                                scripts/abstract_timing.tcl
+	@mkdir -p $(@D)
+	$(call abstract_libs,$*) ABSTRACT_SIDE=block ABSTRACT_DB=$(BUILD)/flow/final.odb \
+	  ABSTRACT_SPEF=$(VIEWS_DIR)/erica_pb_$*.spef ABSTRACT_OUT=$@ \
+	  openroad -exit -no_init -threads $(VIEW_THREADS) -log $(@D)/block_$*.log scripts/abstract_timing.tcl
+	test -s $@
+
+$(ABSTRACT_CHECKS)/abstract_%.tsv: $(VIEWS_DIR)/erica_pb_%.lib $(VIEWS_DIR)/erica_pb_func.sdc scripts/abstract_timing.tcl
+	@mkdir -p $(@D)
+	$(call abstract_libs,$*) ABSTRACT_SIDE=abstract ABSTRACT_LIB=$< ABSTRACT_OUT=$@ \
+	  sta -no_init -exit scripts/abstract_timing.tcl > $(@D)/abstract_$*.log 2>&1
+	test -s $@
+
+.PHONY: check-abstract test-handoff-checks handoff-docs
+check-abstract: $(foreach side,block abstract,$(foreach corner,slow fast,$(ABSTRACT_CHECKS)/$(side)_$(corner).tsv))
+	python3 scripts/check_abstract.py --table $(ABSTRACT_CHECKS)/abstract_timing.rst $(ABSTRACT_PAIRS)
+
+# The abstract check must fail on a view whose setup and clock to output were moved,
+# the pin table on a database with read data out of order and a write pin on the east,
+# and the standalone SDC check on the committed SDC, which needs the sign-off's Tcl.
+test-handoff-checks: $(ABSTRACT_CHECKS)/block_slow.tsv $(VIEWS_DIR)/erica_pb_slow.lib $(BUILD)/flow/final.odb
+	tclsh tests/cases/abstract_spoiled.tcl $(VIEWS_DIR)/erica_pb_slow.lib $(ABSTRACT_CHECKS)/spoiled_slow.lib
+	$(call abstract_libs,slow) ABSTRACT_SIDE=abstract ABSTRACT_LIB=$(ABSTRACT_CHECKS)/spoiled_slow.lib \
+	  ABSTRACT_OUT=$(ABSTRACT_CHECKS)/spoiled_slow.tsv \
+	  sta -no_init -exit scripts/abstract_timing.tcl > $(ABSTRACT_CHECKS)/spoiled_slow.log 2>&1
+	test -s $(ABSTRACT_CHECKS)/spoiled_slow.tsv
+	$(call expect_failure,python3 scripts/check_abstract.py \
+	    slow:$(ABSTRACT_CHECKS)/block_slow.tsv:$(ABSTRACT_CHECKS)/spoiled_slow.tsv,abstract_spoiled,\
+		FAIL.slow:.wr_valid.setup FAIL.slow:.rd3_resp_valid.clock.to.output)
+	GOOD_DB=$(BUILD)/flow/final.odb BAD_DB=$(BUILD)/checks/pin_order_bad.odb \
+	  openroad -exit -no_init -threads 1 -log $(BUILD)/checks/pin_order_bad_write.log tests/cases/pin_order_bad.tcl
+	$(call expect_failure,env PIN_DB=$(BUILD)/checks/pin_order_bad.odb PIN_TABLE=$(BUILD)/checks/pin_order_bad.csv \
+	    openroad -exit -no_init -threads 1 scripts/pin_order.tcl,pin_order_bad,\
+		wr_valid.is.on.the.east.edge rd0_resp_cell.0..lies.south.of.a.pin.of.read.port.3)
+	rm -f $(BUILD)/checks/pin_order_bad.odb
+	$(call expect_failure,tclsh scripts/check_standalone_sdc.tcl flow/erica_pb.sdc,standalone_sdc_bad,\
+		refers.to./opt/signoff refers.to.SIGNOFF_MODE is.not.a.plain.SDC.command)
+
+# HAND-OFF DOCUMENTS
+# The pin table, the cell list figures, the abstract table and the integration figures
+# in doc/ are generated from the final database, its views and the full sign-off
+# report. FIGURES_RUN names the run they come from, for example FIGURES_RUN="run 06".
+# The abstract table is written before the comparison can fail.
+SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+
+handoff-docs: $(BUILD)/flow/final.odb $(CELL_LIST_DIR)/dont_use.txt \
+              $(foreach side,block abstract,$(foreach corner,slow fast,$(ABSTRACT_CHECKS)/$(side)_$(corner).tsv))
+	test -n "$(FIGURES_RUN)" || { echo "handoff-docs: give FIGURES_RUN, the run that the figures come from"; exit 1; }
+	@mkdir -p $(BUILD)/checks
+	PIN_DB=$(BUILD)/flow/final.odb PIN_TABLE=doc/pin_order.csv PIN_RUN="$(FIGURES_RUN)" \
+	  openroad -exit -no_init -threads 1 -log $(BUILD)/checks/pin_order.log scripts/pin_order.tcl
+	python3 scripts/integration_figures.py --report $(SIGNOFF_REPORT) --summary $(BUILD)/flow/reports/final_summary.rpt \
+	  --chains $(CHAIN_LIST) --pins doc/pin_order.csv --run "$(FIGURES_RUN)" --table doc/integration_figures.rst
+	$(CHECK_CELLS) $(FINAL_VERILOG) > $(BUILD)/checks/cell_list_final.txt || true
+	python3 scripts/cell_list_figures.py $(CELL_LIST_DIR)/cells.tsv $(BUILD)/checks/cell_list_final.txt \
+	  --run "$(FIGURES_RUN)" --table doc/cell_list_figures.rst
+	python3 scripts/check_abstract.py --table doc/abstract_timing.rst --run "$(FIGURES_RUN)" $(ABSTRACT_PAIRS)
 
 # FULL SIGN-OFF
 # Every stage from synthesis is redone where its inputs changed. The own checks run whatever
