@@ -493,6 +493,35 @@ The early branch is there for the macros' 50 ps input hold. The fastest launch i
 
 ``ring_clk`` enters at the south and feeds only the ring node and its synchronizers, a tree of about 250 flops.
 
+Clock tree targets
+------------------
+
+The targets below are for ``core_clk`` and are measured on the routed database with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - insertion delay, port to register clock pin, mean
+     - at most 500 ps at SS and 250 ps at FF
+     - the 5% derate costs about 10% of the clock path below the last common buffer, so 500 ps costs about 50 ps of each cycle, within the Timing budget's 60 ps
+   * - spread of the register groups' mean arrivals
+     - at most 20 ps at SS
+     - the balance aims at 15 ps on placement estimates, and global routes moved groups by about 5 ps beyond it
+   * - launch to capture skew inside the match loop
+     - at most 25 ps at SS
+     - the loop has no slack to spare, and run 05 lost 94 ps to skew along the spine on its worst path
+   * - macro branch lead at FF
+     - 45 to 80 ps
+     - see above
+   * - hold slack at the macro inputs at FF
+     - at least 10 ps
+     - it covers the difference between the flow's and sign-off's extraction, which was 4 ps in run 05
+
+A gated group whose gate drives about 250 registers over 100 um is 150 to 250 ps later than a zone group, and the balance delays every other group to meet it. This is where the insertion delay comes from, and the targets were missed in run 05 (815.7 ps at SS) and in run 06 (see ``runs/``).
+
 Power
 =====
 

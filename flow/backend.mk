@@ -1,8 +1,8 @@
 # BACK END AFTER GLOBAL PLACEMENT
 BACKEND_THREADS := 8
 
-# Set to 1 when the routed database has violations for flow/eco.tcl to mend
-ECO ?= 0
+# The ECO stage (flow/eco.tcl) mends the routed database on extracted parasitics; 0 skips it
+ECO ?= 1
 
 # Set to 1 to route a design whose timing at global route is not near closure, to measure it
 ROUTE_MISSED_TIMING ?= 0
@@ -34,7 +34,7 @@ backend-stamps-force:
 
 # CLOCK TREES AND REPAIR
 $(STAMPS)/cts.sha256: $(STAMPS)/place.sha256 $(DONT_USE_LIST) backend-stamps-force
-	$(call backend_stamp,$(STAMPS)/place.sha256 flow/cts.tcl flow/report.tcl $(FLOW_SDC) $(DONT_USE_LIST),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call backend_stamp,$(STAMPS)/place.sha256 flow/cts.tcl flow/wire_rc.tcl flow/report.tcl $(FLOW_SDC) $(DONT_USE_LIST),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256 | $(FLOW_RESULTS)/3_place.odb
 	$(call run_backend,cts,4_cts)

@@ -18,8 +18,7 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 
 # WIRE PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
-# The platform gives clock wires 51 ohm/um, but the tree is routed on M5 and above (19 ohm/um)
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 # PROCEDURES
 proc um {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }

@@ -46,7 +46,10 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# Slew and capacitance first, on extracted parasitics, since the repair before routing rested
+# on estimates
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 
@@ -112,3 +115,19 @@ if {$violations > 0} {
     error "detailed routing after the ECO leaves $violations violations, see $reports/5_3_eco_drc.rpt"
 }
 write_db $results/5_3_eco.odb
+
+# EXTRACTION AFTER THE ECO
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/5_3_eco_after.spef
+read_spef -corner slow $results/5_3_eco_after.spef
+read_spef -corner fast $results/5_3_eco_after.spef
+set report [open $reports/5_3_eco_timing.rpt w]
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $report [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_eco_timing.rpt
+close $report
+puts [exec cat $reports/5_3_eco_timing.rpt]

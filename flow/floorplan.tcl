@@ -48,14 +48,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The core was fixed at RTL freeze from the scan netlist and macros at 56% utilization, height
+# 1.3 times width: 3,023 sites by 786 rows (163.242 x 212.220 um). The utilization that the
+# netlist gives now is only reported.
 set utilization 0.56
-set aspect 1.3
 set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set core_area [expr {double($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
+set core_width [expr {3023 * $site_width}]
+set core_height [expr {786 * $row_height}]
 
 # The die edge stands 20 sites and 5 rows off the core, room for the pins.
 set margin_x [expr {20 * $site_width}]
@@ -69,11 +70,13 @@ proc um {value} {
 set netlist_um2 [expr {double($cell_area) / $dbu / $dbu}]
 set macro_um2 [expr {double($macro_area) / $dbu / $dbu}]
 set core_um2 [expr {double($core_width) * $core_height / $dbu / $dbu}]
+set frozen_core_um2 [expr {($netlist_um2 + $macro_um2) / $utilization}]
 puts "OUTLINE scan netlist [format %.1f $netlist_um2] um2, macros [format %.1f $macro_um2] um2"
 puts "OUTLINE core [um $core_width] x [um $core_height] um, [format %.1f $core_um2] um2,\
   aspect [format %.4f [expr {double($core_height) / $core_width}]],\
   utilization [format %.4f [expr {($netlist_um2 + $macro_um2) / $core_um2}]]"
 puts "OUTLINE die [um $die_width] x [um $die_height] um"
+puts "OUTLINE the netlist alone at [format %.2f $utilization] would take [format %.1f $frozen_core_um2] um2"
 
 initialize_floorplan \
   -die_area [list 0 0 [um $die_width] [um $die_height]] \
@@ -156,17 +159,21 @@ puts "ZONES west [um $west_width], column A [um $bank_width], spine [um $spine_w
 # entry and the ring node. Column A is mirrored so that both pin edges face
 # the spine, and bank b sits level with bank b + 4.
 set column_a_banks [expr {($bank_count + 1) / 2}]
-set column_height [expr {$column_a_banks * $bank_height}]
+set column_height [expr {$column_a_banks * $bank_height + ($column_a_banks - 1) * 4 * $row_height}]
 set south_space [expr {$core_height - $column_height}]
 puts "ZONES bank column [um $column_height] um tall, [um $south_space] um left at the south"
 if {$south_space < 10 * $dbu} {
   error "bank columns leave only [um $south_space] um at the south"
 }
 
+# Each bank's lowest output pin (rd_out[0]) lies 48 nm above its bottom edge, and its M4 wire
+# broke the spacing rule to the abutting bank below in run 05. The banks of a column stand 1.08 um
+# apart, which no row reaches, so the wires leave their pins freely.
 set track_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
+set bank_gap [expr {4 * $row_height}]
 dict for {index inst} $banks {
   set row [expr {$index % $column_a_banks}]
-  set y [expr {($core_top - ($row + 1) * $bank_height) / $track_pitch * $track_pitch}]
+  set y [expr {($core_top - ($row + 1) * $bank_height - $row * $bank_gap) / $track_pitch * $track_pitch}]
   if {$index < $column_a_banks} {
     place_macro -macro_name [$inst getName] -location [list [um $column_a_left] [um $y]] -orientation MY
   } else {

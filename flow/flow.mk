@@ -95,7 +95,7 @@ scan: $(FLOW_RESULTS)/3_1_scan.odb
 
 # PLACEMENT
 $(STAMPS)/place.sha256: $(STAMPS)/scan.sha256 $(FLOW_SDC) flow-stamps-force
-	$(call stamp,$(STAMPS)/scan.sha256 flow/place.tcl $(FLOW_SDC) $(FAST_LIBS))
+	$(call stamp,$(STAMPS)/scan.sha256 flow/place.tcl flow/wire_rc.tcl $(FLOW_SDC) $(FAST_LIBS))
 
 $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/place.sha256 | $(FLOW_RESULTS)/3_1_scan.odb
 	$(call run_stage,place)

@@ -1,5 +1,13 @@
 read_db $::env(PICTURE_DB)
 set block [ord::get_db_block]
+
+# A database without the loop group gets one from the netlist, which needs the libraries
+if {[info exists ::env(PICTURE_LIBS)] && [$block findGroup match_loop] eq "NULL"} {
+  foreach lib $::env(PICTURE_LIBS) { read_liberty $lib }
+  read_sdc $::env(PICTURE_SDC)
+  source [file join [file dirname [info script]] loop.tcl]
+  create_loop_group
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 proc um {value} {

@@ -25,7 +25,7 @@ if {[grt::have_detailed_route [ord::get_db_block]]} {
     read_spef -corner fast $results/$stage.spef
 } else {
     set parasitics "placement estimates"
-    set_wire_rc -clock -layer M5
+    source [file join [file dirname [info script]] wire_rc.tcl]
     estimate_parasitics -placement
 }
 

@@ -145,11 +145,13 @@ proc entry_of {pin} {
 detailed_placement
 estimate_parasitics -global_routing
 set group_registers [dict create]
+# A tree built in one piece has no group entries, and its registers form one group
+set one_tree [expr {[llength [get_cells -quiet clk_*_entry*]] == 0}]
 foreach pin [all_registers -clock core_clk -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    dict lappend group_registers [entry_of $pin] $pin
+    dict lappend group_registers [expr {$one_tree ? "tree" : [entry_of $pin]}] $pin
 }
-if {[dict exists $group_registers ""] || [dict size $group_registers] < 2} {
+if {!$one_tree && ([dict exists $group_registers ""] || [dict size $group_registers] < 2)} {
     error "the registers do not hang on the tree stage's group entries"
 }
 set means [dict map {entry pins} $group_registers { mean_arrival $pins max }]
@@ -247,7 +249,9 @@ if {($setup_wns < -25.0 || $hold_wns < -10.0) && $::env(ROUTE_MISSED_TIMING) != 
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
+# In run 05 the violations stopped falling at the 8th iteration and the last 56 iterations,
+# about 40 minutes, removed none. The router stops after 20.
+detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1 -droute_end_iter 20
 set violations [drt::detailed_route_num_drvs]
 
 # ASAP7 has no antenna rules, so this only confirms that none apply
