@@ -2,7 +2,7 @@
 Design review
 ===================
 
-The design was reviewed from the requirements and the specification alone, before any design work, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R15 came from that review. R16 to R21 came from the same kind of review of the refined specification while the RTL was being written, and are recorded here in the same form. R22 to R25 came from a second review of the plan after the RTL had passed its testbench. Each was run as a directed test on the RTL, none needed an RTL change, and the specification now states the rule that each depends on. Each finding has the case that fails, its severity, the fix and the test or run that covers it. Testbench runs are named as in the specification (Verification), and ``make model`` runs the Murphi models.
+The design was reviewed from the requirements and the specification alone, before any design work, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets. Findings R1 to R15 came from that review. R16 to R21 came from the same kind of review of the refined specification while the RTL was being written, and are recorded here in the same form. R22 to R25 came from a second review of the plan after the RTL had passed its testbench. R26 and R27 came from a review of the RTL change after freeze. Each of R1 to R25 was run as a directed test on the RTL, none needed an RTL change, and the specification now states the rule that each depends on. Each finding has the case that fails, its severity, the fix and the test or run that covers it. Testbench runs are named as in the specification (Verification), and ``make model`` runs the Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ The design was reviewed from the requirements and the specification alone, befor
      - Handle h is freed and given to a new cell. A read of h accepted before the new write's response looks up the old directory entry, but reaches the match after the new write has set the counts, so it reads the old rows and takes one of the new cell's reads.
      - serious
      - A read of h accepted before the cycle of the ``wr_resp_valid`` that reallocated h is refused with ``rdN_resp_error``. The write's handle is compared with the handles held in every read port's stages from acceptance to the match.
-     - ``overread``, ``core_reset`` (reads of handle 0 at every lag from three cycles before the first write after a reset to its response). ``core_reset`` is seen to fail when the locate register does not take the mark of a write matched in its load cycle
+     - ``overread``, ``core_reset`` (reads of handle 0 at every lag from three cycles before the first write after a reset to its response). ``core_reset`` is seen to fail when the locate register does not take the mark of a write matched in its load cycle. The ``waiting_stale`` section of ``overread`` has two back-to-back writes take the handles of reads that enter or wait in the waiting register (handle model case 8), and is seen to fail when the waiting register takes no mark on loading or while it holds
    * - R18
      - Five handles are free, bank 0 holds five free rows (so it is forced), bank 1 three and bank 2 two. Two reads whose copies both lie in banks 1 and 2 leave the write a single bank, so it stalls with handles free, against R9's promise.
      - minor
@@ -137,6 +137,16 @@ The design was reviewed from the requirements and the specification alone, befor
      - Handle h has fanout 1. Port 0's read is accepted in cycle 0 and an excess read on port 1 in cycle 1. With a single count that completions clear, port 1 still sees 1 at its match in cycle 4, port 0's completion clears the count only in cycle 8, and port 1's response leaves in cycle 8 without the ``rd1_resp_error`` that it needs.
      - serious
      - None needed, as R16 already fixed it. The reservation count is read at lookup and corrected for every later match of the handle, so port 0's match in cycle 3 leaves it at zero and port 1 is refused at its own match in cycle 4, with the error in its normal response cycle. The specification now says where the count is read.
-     - ``excess`` (in ``review``), ``overread``. ``excess`` is seen to fail when the match ignores the count update of the previous match
+     - ``excess`` (in ``review``), ``overread``. ``excess`` is seen to fail when the match ignores the count update of the previous match. The ``waiting_count`` section of ``overread`` holds a read in the waiting register while another port's group of its handle is matched, and is seen to fail when the waiting register keeps its count uncorrected
+   * - R26
+     - The read ports' waiting register (the RTL change after freeze, run 06) was reviewed from the specification and the change alone, by working cases through it cycle by cycle: order through stalls with the waiting register full, a parity retry arriving with the match, waiting and locate registers all full, replays of a request that had waited, count updates and writes while a request waits, a count reaching zero there, the stale mark in the cycles a request enters and leaves, the precompares for the handle that actually loads, and the directory word of a request that stays in locate.
+     - none found
+     - None needed. The waiting register loads only while empty, so it never empties and refills at one edge, and every precompare uses the handle that the match register loads.
+     - 21 simulations of the bench and of a stress run outside the project, with event counters for each case. ``overread`` now holds reads in the waiting register while the count falls (``waiting_count``) and while the handle is reallocated (``waiting_stale``), and each section is seen to fail on an RTL copy without the count correction or the stale mark there. A reset with the waiting register full was never reached and is not covered
+   * - R27
+     - A read of a handle that was never written since power-up is refused by its zero count, but its unknown directory word still reaches the write's bank ranking through the locate (and now the waiting) bank mask. In a four-state simulation the write's bank pair, ``wr_ready`` and ``wr_resp_valid`` then go unknown. In silicon the word is some pattern of bits that only reorders a valid ranking.
+     - weakness
+     - Left as is, since it predates the change and sign-off's simulations are two-state. Clearing a request's bank mask when its count is zero would remove it.
+     - not covered by a project run; ``scripts/reset_xcheck.sh`` reads no unwritten handle
 
 The review also worked through the following and found them sound: the seven-cycle latency, write-then-read ordering, bank sharing between the reads and the write in one match, freeing after the last read, the macro and outline areas, pin counts per edge, port budgets and IR drop. A behavioural model of the matcher and allocator, which is not part of the project, served 99.7 to 99.98% of reads in the cycle presented at 7 and 8 banks and accepted 99.2 to 100% of writes. The ``workload`` run measures both figures again.

@@ -130,7 +130,7 @@ The waiting register
 
 The waiting register lets the locate stage move on registered state alone. A request that enters it in the cycle that a write takes its handle must be marked as in the locate stage. A copy without that mark let a read of a handle not yet written reach the match with the new cell's count and no directory entry (case 8).
 
-With two reads in flight the waiting register fills only while the match register holds the other read of the same port. The locate stage then never holds behind it, and no other match can change the count of a waiting request. Copies that load the locate request ahead of the waiting one, or that leave the waiting count uncorrected, therefore pass. The testbench checks the first rule. An RTL copy that loads the locate request first fails ``workload``, ``peak``, ``alloc`` and ``fill`` with wrong cells. It does not check the second. An RTL copy with the waiting count left uncorrected passes every run, because a count that is too high changes an outcome only for a read beyond the fanout that waits in the register while another port matches the same handle. A probe that compared every waiting count of the RTL with the count array in every bench run at seed 1 found 799 counts and none wrong, and it found 33 wrong in that copy.
+With two reads in flight the waiting register fills only while the match register holds the other read of the same port. The locate stage then never holds behind it, and no other match can change the count of a waiting request. Copies that load the locate request ahead of the waiting one, or that leave the waiting count uncorrected, therefore pass. The testbench checks the first rule. An RTL copy that loads the locate request first fails ``workload``, ``peak``, ``alloc`` and ``fill`` with wrong cells. A count that is too high changes an outcome only for a read beyond the fanout that waits in the register while another port matches the same handle, which no run did at first. The ``waiting_count`` section of ``overread`` now makes that case, and an RTL copy with the waiting count left uncorrected fails it. A probe that compared every waiting count of the RTL with the count array in every bench run at seed 1 found 799 counts and none wrong, and it found 33 wrong in that copy.
 
 Write waits and read losses
 ---------------------------
@@ -191,7 +191,7 @@ Case 8, stale read in the waiting register
 Comparison with the RTL and the testbench
 =========================================
 
-We compared each decision and each case with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above. The waiting register came after freeze and was compared in the same way. Case 8 has not been run on the RTL.
+We compared each decision and each case with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above. The waiting register came after freeze and was compared in the same way. Case 8 was not run as a directed simulation, and its bench run is given in the table.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +210,7 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
    * - Waiting register
      - takes the locate request that the match register cannot take, goes into the match ahead of the locate request, count corrected and stale mark set as in the locate stage. Never full together with the locate register
      - the same (``waiting``), and the locate stage holds behind it
-     - ``workload``, ``peak``, ``merge``, ``alloc``, ``fill``. A count corrected while waiting in ``peak``, ``merge``, ``alloc`` and ``fill``, none with a marked request
+     - ``workload``, ``peak``, ``merge``, ``alloc``, ``fill``. A count corrected while waiting in ``peak``, ``merge``, ``alloc`` and ``fill``. ``overread`` (``waiting_count``, ``waiting_stale``) holds reads there while the count falls and while their handle is reallocated
      - agrees
    * - Replayed request
      - either copy, no zero check or reservation, never merged, ranked with groups that lost
@@ -297,5 +297,10 @@ We compared each decision and each case with the RTL (``rtl/``) and counted, wit
      - the same
      - ``parity``
      - agrees
+   * - Case 8
+     - the read in the waiting register refused, later read gets the new cell
+     - the same (``waiting.stale`` takes the mark on loading and while it holds)
+     - ``overread`` (``waiting_stale``), where two back-to-back writes hold the read ahead for two cycles. Of 8 reads of reallocated handles, 4 enter the waiting register at the edge of the write's match and 4 wait there through it, and all are refused
+     - agrees
 
-Every row agrees. Case 8 has no bench run, case 6 has none with an over-read, no run holds a request in the match behind a retry or brings two retries into one match, and no run marks a request in the waiting register. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank. The specification's sentence that a group with no count left needs no bank, and its statement that the write waits only while no handle is free or a retry needs its bank, leave out the cleared-count group and the one-cycle lag after a rejoin that the RTL and the model share.
+Every row agrees. Case 6 has no bench run with an over-read, and no run holds a request in the match behind a retry or brings two retries into one match. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank. The specification's sentence that a group with no count left needs no bank, and its statement that the write waits only while no handle is free or a retry needs its bank, leave out the cleared-count group and the one-cycle lag after a rejoin that the RTL and the model share.

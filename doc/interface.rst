@@ -113,7 +113,7 @@ Write port
 
 A write is accepted in cycle 0 and answered with ``wr_resp_valid`` and its handle in cycle 3, unless the write waits in the match stage. It waits while no handle is free, and in a cycle in which a parity retry in the match stage needs one of the two banks chosen for the write. ``wr_ready`` is a register output and falls when the two-entry input buffer is full. Writes are answered in the order they were accepted. The handle is any free handle. The testbench must not assume which one.
 
-A write sets the reference count of its handle to ``wr_fanout + 1``. The handle stays allocated until that many reads have completed, and is then free again after a quarantine. At most 256 handles are allocated at once with eight to ten data banks. With seven banks, the design's default, only handles 0 to 223 are used and at most 224 are allocated. While all handles are allocated the write waits in the match stage, ``wr_ready`` falls once the two-entry input buffer is full (so two writes are accepted behind the waiting one), and the WRITE_STALLS counter counts each cycle of waiting. After a core reset, and until the first read is matched, a write takes the two banks with the most free rows, the lower bank numbers winning ties.
+A write sets the reference count of its handle to ``wr_fanout + 1``. The handle stays allocated until that many reads have completed, and is then free again after a quarantine. At most 256 handles are allocated at once with eight to ten data banks. With seven banks, the design's default, only handles 0 to 223 are used and at most 224 are allocated. While all handles are allocated the write waits in the match stage, which holds the first entry of the two-entry input buffer, so one more write is accepted behind it before ``wr_ready`` falls, and the WRITE_STALLS counter counts each cycle of waiting. After a core reset, and until the first read is matched, a write takes the two banks with the most free rows, the lower bank numbers winning ties.
 
 Read ports
 ==========

@@ -635,13 +635,13 @@ The self-checking testbench (``tb/erica_pb_tb.sv``) is written from this note an
    * - ``alloc``
      - writes on consecutive cycles from reset and at steady state (R2)
    * - ``overread``
-     - reads beyond the fanout, merged, in flight and after the free, each followed by writes that reuse the handle (R3, R16)
+     - reads beyond the fanout, merged, in flight and after the free, each followed by writes that reuse the handle (R3, R16). Two sections hold a read in the waiting register for two cycles behind a read that two back-to-back writes keep off its banks. In ``waiting_count`` another port's group of the same handle is matched meanwhile and takes the count down, and the waiting read must be served or refused as the count left says (R25). In ``waiting_stale`` the two writes reallocate the handles of two such reads, one moving into the waiting register at the edge of its write's match and one already there, and both must be refused (R17, handle model case 8). Each section can also be run alone
    * - ``parity``
-     - single-copy and double errors by INJECT, with other ports reading the same handle (R4, R16)
+     - single-copy and double errors by INJECT, with other ports reading the same handle (R4, R16). The ``transport`` section, which can also be run alone, presents a younger read on the failing port one to five cycles after the failing read, so that one of them is granted in the cycle in which the failure reaches the west zone, and repeats that lag with a merged failing group (handle model case 5)
    * - ``fill``
      - fill to full residency under reads that keep hitting the fullest bank, and each bank in turn becoming forced only after the write in the match stage has taken its handle (R9, R18)
    * - ``core_reset``
-     - core reset in mid-traffic and against ring reads, and a transfer in the first cycle after the window (R10, R11)
+     - core reset in mid-traffic and against ring reads, and a transfer in the first cycle after the window (R10, R11). The ``stale_reset`` section, which can also be run alone, accepts reads of the handle that the first write after a reset in mid-traffic takes, from three cycles before that write to one cycle after its response, and then fills the buffer (R17, handle model case 1). The first writes after a reset must take the banks with the most free rows, the lower numbers first
    * - ``ring``
      - frames back to back and at the minimum spacing, ring reset in the middle of frames, and a frame in the first ring cycle after the window (R5, R6, R10)
    * - ``dircollide``

@@ -1337,6 +1337,251 @@ module erica_pb_tb;
     if (model.protocol_errors != overreads)
       fail($sformatf("the bench counted %0d protocol errors for %0d over-reads", model.protocol_errors, overreads));
     clear_counters("over-reads");
+    waiting_count();
+    waiting_stale();
+  endtask
+
+  // WAITING REGISTER
+  // Cells written into an empty buffer take the bank pairs in turn. With the buffer full and
+  // only cells of one pair freed (the held pair), every free row lies in its two banks, and
+  // every write must take both. Two writes matched back to back then keep a read of another
+  // cell of that pair out of the match for two cycles, and the next request of its port waits
+  // in the waiting register through both. Cells of the pairs that share no bank with the held
+  // pair (the apart cells) are read meanwhile without contention.
+  handle_list_t held_cells;
+  handle_list_t apart_cells;
+
+  task automatic fill_for_holds();
+    int        period = bank_period();
+    int        free_rows [BANKS];
+    int        lows [$];
+    int        highs [$];
+    write_item cells [$];
+    foreach (free_rows[b]) free_rows[b] = BANK_ROWS;
+    for (int r = 0; r < period; r++) begin
+      int low;
+      int high;
+      next_pair(free_rows, low, high);
+      lows.push_back(low);
+      highs.push_back(high);
+    end
+    write_policy = POLICY_HOLD;
+    wait_cycles(QUARANTINE_BOUND);
+    answered.delete();
+    held_cells.delete();
+    apart_cells.delete();
+    for (int i = 0; i < CAPACITY; i++) cells.push_back(queue_write(4, core_cycle + 1));
+    drain();
+    answered.delete();
+    foreach (cells[i]) begin
+      int r = i % period;
+      if (cells[i].accepted != cells[0].accepted + i) begin
+        fail($sformatf("write %0d into an empty buffer accepted in cycle %0d, not %0d", i, cells[i].accepted, cells[0].accepted + i));
+        break;
+      end
+      if (r == 0) held_cells.push_back(cells[i].handle);
+      else if (!(lows[r] inside {lows[0], highs[0]}) && !(highs[r] inside {lows[0], highs[0]})) apart_cells.push_back(cells[i].handle);
+    end
+  endtask
+
+  // The two oldest held cells are read to the end, and their handles are then the only free ones.
+  task automatic free_two_held(output handle_list_t freed);
+    freed.delete();
+    for (int k = 0; k < 2; k++) begin
+      int h = held_cells.pop_front();
+      freed.push_back(h);
+      for (int n = model.reads_due(h); n > 0; n--) void'(queue_read((2 * k + n) % 4, h, core_cycle + 1, EXPECT_DATA));
+    end
+    drain();
+    wait_cycles(QUARANTINE_BOUND);
+  endtask
+
+  // A held cell with two reads or more left, so that the held read never frees it.
+  function automatic int pick_held(int other);
+    foreach (held_cells[i])
+      if (held_cells[i] != other && model.reads_due(held_cells[i]) >= 2) return held_cells[i];
+    return -1;
+  endfunction
+
+  // A read accepted in cycle 0 is in the locate stage in cycle 2 and in the match stage from
+  // cycle 3 until four cycles before its response. The read behind it on its port waits in the
+  // waiting register from the cycle after its own locate cycle until the one ahead leaves.
+  function automatic bit waits_in(read_item ahead, read_item behind, int cycle);
+    return cycle >= behind.accepted + 3 && cycle >= ahead.accepted + 4 && cycle <= ahead.answered - 4;
+  endfunction
+
+  // Port timing of one held read, its follower and the two writes that hold it.
+  function automatic string hold_timing(int a, read_item holder, read_item waiter, write_item first, write_item second);
+    if (first.accepted != a + 2 || first.answered != a + 2 + WRITE_LATENCY || second.accepted != a + 3 || second.answered != a + 3 + WRITE_LATENCY)
+      return $sformatf("writes accepted in cycles %0d and %0d and answered in %0d and %0d, expected %0d, %0d, %0d and %0d",
+                       first.accepted, second.accepted, first.answered, second.answered, a + 2, a + 3, a + 2 + WRITE_LATENCY, a + 3 + WRITE_LATENCY);
+    if (holder.accepted != a || holder.answered != a + READ_LATENCY + 2)
+      return $sformatf("port %0d read of held handle %0d accepted in cycle %0d and answered in %0d, expected %0d and %0d after two lost matches",
+                       holder.port, holder.handle, holder.accepted, holder.answered, a, a + READ_LATENCY + 2);
+    if (waiter.accepted != a + 1 || waiter.answered != holder.answered + 1)
+      return $sformatf("port %0d read of handle %0d accepted in cycle %0d and answered in %0d, expected %0d and %0d",
+                       waiter.port, waiter.handle, waiter.accepted, waiter.answered, a + 1, holder.answered + 1);
+    return "";
+  endfunction
+
+  // WAITING COUNT
+  // A read of an apart cell waits in the waiting register while a group of other ports reads
+  // the same cell and takes the reservation count down. The group is accepted with the held
+  // read or with the waiting one, so it is matched in the cycle before the read starts to wait
+  // or in its first cycle there, and its count update arrives while the read waits. The read
+  // must then be refused when the group took the last count, and served otherwise. The writes
+  // set the counts of their own handles in the same cycles. Every trial frees the apart cell,
+  // whose rows are then the only free ones, and the next write takes them.
+  task automatic waiting_count();
+    int        variants [4][2] = '{'{1, 1}, '{2, 1}, '{2, 2}, '{3, 2}};   // count left, group size
+    int        trials = 8;
+    int        aimed = 0;
+    int        waited = 0;
+    int        updates = 0;
+    int        during = 0;
+    int        settings = 0;
+    int        refused = 0;
+    int        served = 0;
+    fill_for_holds();
+
+    for (int v = 0; v < trials; v++) begin
+      int           left = variants[v % 4][0];
+      int           size = variants[v % 4][1];
+      int           lag = v / 4;
+      int           port = v % 4;
+      int           h = apart_cells.pop_front();
+      int           a;
+      bit           reached = 0;
+      handle_list_t freed;
+      read_item     holder;
+      read_item     waiter;
+      read_item     group [$];
+      write_item    first;
+      write_item    second;
+      write_item    refill;
+      string        text;
+      string        outcome;
+
+      free_two_held(freed);
+      for (int n = model.reads_due(h) - left; n > 0; n--) void'(queue_read(n % 4, h, core_cycle + 1, EXPECT_DATA));
+      drain();
+      a = core_cycle + 2;
+      holder = queue_read(port, pick_held(-1), a, EXPECT_DATA);
+      waiter = queue_read(port, h, a + 1, left > size ? EXPECT_DATA : EXPECT_ERROR);
+      for (int k = 1; k <= size; k++) group.push_back(queue_read((port + k) % 4, h, a + lag, EXPECT_DATA, TIMING_ON_TIME));
+      first = queue_write(4, a + 2);
+      second = queue_write(4, a + 3);
+      drain();
+      answered.delete();
+      held_cells.push_back(first.handle);
+      held_cells.push_back(second.handle);
+
+      // the cycles seen at the ports
+      text = hold_timing(a, holder, waiter, first, second);
+      if (text != "") fail($sformatf("waiting count trial %0d: %s", v, text));
+      for (int c = a; c <= a + 12; c++) begin
+        if (!waits_in(holder, waiter, c)) continue;
+        waited++;
+        if (c == group[0].answered - READ_LATENCY + 3) during++;
+        if (c == group[0].answered - READ_LATENCY + 4) begin
+          updates++;
+          reached = 1;
+        end
+        if (c == first.answered - WRITE_LATENCY + 2 || c == second.answered - WRITE_LATENCY + 2) settings++;
+      end
+      if (reached) aimed++;
+      if (waiter.error) begin
+        refused++;
+        outcome = "refused";
+      end else begin
+        served++;
+        outcome = "served";
+      end
+      $display("waiting_count: trial %0d, port %0d read of handle %0d waited in cycles %0d to %0d, %0d reads left, group of %0d on ports from %0d matched in cycle %0d, read %s",
+               v, port, h, waiter.accepted + 3, holder.answered - 4, left, size, (port + 1) % 4,
+               group[0].answered - READ_LATENCY + 3, outcome);
+
+      wait_cycles(QUARANTINE_BOUND);
+      refill = queue_write(4, core_cycle + 1);
+      wait_answered(refill);
+      answered.delete();
+      if (refill.handle != h) fail($sformatf("waiting count trial %0d: only handle %0d was free, the write got %0d", v, h, refill.handle));
+      apart_cells.push_back(refill.handle);
+    end
+
+    $display("waiting_count: in %0d of %0d trials a read waited while another port's count update for its handle arrived (%0d cycles waited, %0d with the update, %0d with the group matching, %0d with a write setting a count), %0d refused and %0d served",
+             aimed, trials, waited, updates, during, settings, refused, served);
+    if (aimed != trials) fail($sformatf("waiting count: only %0d of %0d trials met a count update in the waiting register", aimed, trials));
+    finish_resident();
+    check_registers("waiting count");
+  endtask
+
+  // WAITING STALE
+  // Two ports are held by the two writes, and the reads behind them are of the two handles that
+  // the writes are about to take. The read of the handle that the first write takes moves into
+  // the waiting register at the edge of that write's match, and the read of the other waits
+  // there when the second write takes its handle (handle model case 8). Both were accepted
+  // before their handle's write response and must be refused. The ports' roles swap between
+  // trials, and a read of each new cell after its response gets the cell.
+  task automatic waiting_stale();
+    int ports [4][2] = '{'{0, 1}, '{2, 3}, '{1, 2}, '{3, 0}};
+    int trials = 4;
+    int entering = 0;
+    int sitting = 0;
+    fill_for_holds();
+
+    for (int v = 0; v < trials; v++) begin
+      int           a;
+      handle_list_t freed;
+      read_item     holders [2];
+      read_item     waiters [2];
+      write_item    first;
+      write_item    second;
+      write_item    writes [2];
+      string        text;
+
+      free_two_held(freed);
+      a = core_cycle + 2;
+      for (int k = 0; k < 2; k++) begin
+        holders[k] = queue_read(ports[v][k], pick_held(k == 0 ? -1 : holders[0].handle), a, EXPECT_DATA);
+        waiters[k] = queue_read(ports[v][k], freed[(k + v) % 2], a + 1, EXPECT_ERROR);
+      end
+      first = queue_write(4, a + 2);
+      second = queue_write(4, a + 3);
+      drain();
+      answered.delete();
+      writes[0] = first;
+      writes[1] = second;
+
+      for (int k = 0; k < 2; k++) begin
+        text = hold_timing(a, holders[k], waiters[k], first, second);
+        if (text != "") fail($sformatf("waiting stale trial %0d: %s", v, text));
+        foreach (writes[w]) begin
+          int    matched = writes[w].answered - WRITE_LATENCY + 1;
+          string outcome = "refused";
+          if (writes[w].handle != waiters[k].handle) continue;
+          if (!waiters[k].error) outcome = "given data";
+          if (matched == waiters[k].accepted + 2 && waits_in(holders[k], waiters[k], matched + 1)) entering++;
+          if (waits_in(holders[k], waiters[k], matched) && waits_in(holders[k], waiters[k], matched + 1)) sitting++;
+          $display("waiting_stale: trial %0d, port %0d read of handle %0d waited in cycles %0d to %0d, the write that took the handle matched in cycle %0d, read %s",
+                   v, waiters[k].port, waiters[k].handle, waiters[k].accepted + 3, holders[k].answered - 4, matched, outcome);
+        end
+      end
+
+      foreach (writes[w]) begin
+        void'(queue_read(ports[v][w], writes[w].handle, core_cycle + 1, EXPECT_DATA));
+        held_cells.push_back(writes[w].handle);
+      end
+      drain();
+    end
+
+    $display("waiting_stale: of %0d reads of a handle being reallocated, %0d entered the waiting register at the edge of the write's match and %0d waited there through it",
+             2 * trials, entering, sitting);
+    if (entering != trials || sitting != trials)
+      fail($sformatf("waiting stale: %0d reads entered the waiting register and %0d waited there at a reallocation, expected %0d and %0d",
+                     entering, sitting, trials, trials));
+    finish_resident();
+    check_registers("waiting stale");
   endtask
 
   // PARITY
@@ -2833,6 +3078,8 @@ module erica_pb_tb;
       "answered":   run_answered();
       "stale_reset": run_stale_reset();
       "transport":  run_transport();
+      "waiting_count": waiting_count();
+      "waiting_stale": waiting_stale();
       "review": begin
         run_lowfree();
         run_excess();
