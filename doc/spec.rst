@@ -400,6 +400,8 @@ Size and bank count
 
 This comes to about 47,800 placed instances at 8 banks, taps not counted, against the customer's estimate of 46,000. The second count adds about 5,800 of them. Each bank adds or removes roughly 1,500, so at this estimate 7 banks (about 46,300) would come nearer than 8.
 
+The estimate was low. Run 06 (``runs/06_match_loop_closure.rst``) places 73,106 standard cells at 7 banks, taps and fill not counted, beside 11 macros. Synthesis gives 61,832 cells with 8,626 flops, so the logic alone is about 15,000 instances above the estimate, mostly in the two counts and the crossbar, which map into more small cells than assumed. Placement, the clock trees and routing add about 11,300: 4,921 hold buffers, 809 clock tree cells and about 5,500 repair and port buffers. The first estimate put the buffers at 10,000 in all, which was close, and the cell area (8,714 um2 with the scan flops) fits the fixed outline at 59% placed utilization.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,8 +1,9 @@
 # BACK END AFTER GLOBAL PLACEMENT
 BACKEND_THREADS := 8
 
-# The ECO stage (flow/eco.tcl) mends the routed database on extracted parasitics; 0 skips it
-ECO ?= 1
+# Set to 1 to run the ECO stage (flow/eco.tcl), which swaps threshold flavours on extracted
+# parasitics. It is off because every swap drops the wires of the cell's nets (runs/06).
+ECO ?= 0
 
 # Set to 1 to route a design whose timing at global route is not near closure, to measure it
 ROUTE_MISSED_TIMING ?= 0

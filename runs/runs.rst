@@ -60,3 +60,12 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - 5 routing violations, DRC deck clean, LVS clean
      - 8,573 cells, 12,016 macros
+   * - ``06_match_loop_closure.rst``
+     - 0c8343c and the release commit (RTL 94aab6b)
+     - GDS and the whole sign-off, release 1.0
+     - -105.6, extracted
+     - -2.1 ns
+     - -6.9 (FF), +9.9 (SS)
+     - 0 gcells
+     - no routing violation, DRC deck clean, LVS clean
+     - 8,714 cells, 12,016 macros

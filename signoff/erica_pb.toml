@@ -85,3 +85,19 @@ max = 163.243
 figure = "core_height_um"
 min = 212.219
 max = 212.221
+
+# HAND-OFF VIEWS
+# release/ holds the views of the release database, copied from build/views after its
+# make views. A later make views must write the abstracts again unchanged.
+[[rebuilt]]
+committed = "release/erica_pb.lef"
+built = "build/views/erica_pb.lef"
+
+[[rebuilt]]
+committed = "release/erica_pb_slow.lib"
+built = "build/views/erica_pb_slow.lib"
+
+[[rebuilt]]
+committed = "release/erica_pb_fast.lib"
+built = "build/views/erica_pb_fast.lib"
+
