@@ -200,6 +200,23 @@ The project's own checks (``make own-checks``) all passed on the final netlist a
      - 1.90%, 108.9 mW
      - 1.93%, 108.9 mW
 
+Release run
+-----------
+
+With the views of this database committed in ``release/`` and listed under ``[[rebuilt]]``, ``signoff run signoff/erica_pb.toml --release`` on commit 0dcdf59 in the same build gave:
+
+.. code-block:: text
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  record       19 of 19 items passed
+    FAIL  electrical   1 of 13 items passed
+    FAIL  slack        31 of 36 items passed
+    FAIL  clocks       14 of 16 items passed
+    SIGNOFF FAIL erica_pb (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults
+
+A release allows nothing open, so the pending slack and electrical items fail here too. Release 1.0 goes out from this database, not signed off.
+
 What was not done or not checked:
 
 - Run 06 is not one ``make signoff`` from a clean checkout. Its stages ran in a copy of the checkout, and each stage ran with the scripts of its time: placement and the clock trees with the fence lines noted above, routing with those of 0c8343c, the views and sign-off with those of the release commit. The stamps of the earlier stages were not redone for the later scripts.

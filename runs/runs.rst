@@ -61,8 +61,8 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 5 routing violations, DRC deck clean, LVS clean
      - 8,573 cells, 12,016 macros
    * - ``06_match_loop_closure.rst``
-     - 0c8343c and the release commit (RTL 94aab6b)
-     - GDS and the whole sign-off, release 1.0
+     - 0c8343c, views and sign-off 0dcdf59 (RTL 94aab6b)
+     - GDS, the whole sign-off and the release run (SIGNOFF FAIL, 27 checks passing), release 1.0
      - -105.6, extracted
      - -2.1 ns
      - -6.9 (FF), +9.9 (SS)

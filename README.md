@@ -8,7 +8,7 @@ The routed block of release 1.0 (run 06, `runs/06_match_loop_closure.rst`), draw
 
 ## Release 1.0
 
-Release 1.0 is the routed database of run 06, with the RTL of 94aab6b (the frozen RTL of f6719dd with one change after freeze, the read ports' waiting register). Run 06 was built stage by stage in a copy of the checkout while the flow changed, not by one `make signoff` from a clean checkout: its stage scripts are those of 0c8343c, with the differences that `runs/06_match_loop_closure.rst` lists, and its views and sign-off those of the release commit. Its views are in `release/`: the LEF abstract, the Liberty timing abstracts at SS and FF for the `func` mode, and a standalone SDC for each mode. The layout, netlist and parasitics are rebuilt by `make signoff` (`build/flow/final.gds`, `build/flow/final.v`, `build/views/*.spef`). **The block is not signed off.** Setup, hold, slew, one port register's clock skew and the clock tree targets are open (below, and in `signoff/pending`).
+Release 1.0 is the routed database of run 06, with the RTL of 94aab6b (the frozen RTL of f6719dd with one change after freeze, the read ports' waiting register). Run 06 was built stage by stage in a copy of the checkout while the flow changed, not by one `make signoff` from a clean checkout: its stage scripts are those of 0c8343c, with the differences that `runs/06_match_loop_closure.rst` lists, and its views and sign-off those of the release commit. Its views are in `release/`: the LEF abstract, the Liberty timing abstracts at SS and FF for the `func` mode, and a standalone SDC for each mode. The layout, netlist and parasitics are rebuilt by `make signoff` (`build/flow/final.gds`, `build/flow/final.v`, `build/views/*.spef`). **The block is not signed off.** The release run, `signoff run signoff/erica_pb.toml --release` on commit 0dcdf59 in run 06's build, gave SIGNOFF FAIL with 27 checks passing (among them rebuilt, which found the views in `release/` written again unchanged, routing, DRC, LVS, equivalence, gate-level simulation, IR drop and record) and slack, clocks and electrical failing, since a release allows nothing open. Setup, hold, slew, one port register's clock skew and the clock tree targets are open (below, and in `signoff/pending`).
 
 ## Targets and results
 
