@@ -2,7 +2,8 @@
 # Only threshold flavours are swapped. The flavours of a cell share its footprint and pin shapes,
 # so every wire stays as routed and no routing is needed. This session chooses the swaps on
 # parasitics extracted from the routed database, and writes them to 5_3_eco_swaps.txt for part 2
-# (flow/eco_apply.tcl), which makes them and confirms that every wire is unchanged. The resizer is
+# (flow/eco_apply.tcl), which makes them and confirms that every wire is unchanged. Hold on port
+# paths is repaired after it, one corner at a time (flow/eco_hold.tcl). The resizer is
 # not used: it needs the global router open, which drops the wires of every net that a swap
 # touches, and it then times those nets on global routes (runs/07).
 set results $::env(RESULTS_DIR)
@@ -205,6 +206,20 @@ for {set round 0} {$round < 12} {incr round} {
     if {![dict size $chosen]} break
 }
 report_corners "after the slew and hold swaps"
+
+# SETUP SLACK FOR THE HOLD SESSIONS
+# flow/eco_hold.tcl repairs hold with one corner loaded, as sign-off times it, and may then make
+# slower only a cell listed here, whose output keeps at least 40 ps of setup slack at SS.
+set slack_file [open $results/5_3_eco_setup_slack.txt w]
+foreach cell [get_cells -hierarchical *] {
+    if {[other_flavour $cell -1] eq ""} continue
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[get_property $output is_clock]} continue
+        set setup [get_property $output slack_max]
+        if {$setup ne "" && $setup >= 40.0} { puts $slack_file [list [get_full_name $cell] $setup] }
+    }
+}
+close $slack_file
 
 # THE SWAPS
 set list [open $results/5_3_eco_swaps.txt w]
