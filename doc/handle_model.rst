@@ -7,7 +7,7 @@ A handle is allocated by a write together with one row in each of two banks, rea
 * The reservation count is checked and decremented at the match by the number of ports of each granted group that get data. A read beyond the fanout is refused there with ``rdN_resp_error``, no bank read and normal latency. In a merged group with more ports than the count, the lowest-numbered ports get the reads. The count is read in the lookup stage and corrected in the locate, waiting and match registers for every count that a write or an earlier match registered (review R25).
 * The completion count is decremented by the number of ports that got data or a double-error response. The completion is registered at the check stage, crosses to the west zone in the transport cycle and is applied in the cycle after. The handle and its two rows are freed when this count steps from nonzero to zero, and rejoin the free maps 7 cycles later.
 
-We model-checked this life cycle in Murphi with rumur. The models were written alongside the RTL and finished after the count and retry RTL. ``handle_messages.m`` (under ``model/``) is untimed and lets every message of the life cycle arrive in any order. ``handle_pipeline.m`` steps the read and write pipelines one clock at a time with the RTL's registers: the allocation maps and candidates, the locate, waiting and match registers of each read port, the write's bank pair chosen a cycle ahead (review R21), the reservation count array and the counts carried with each request, the match candidates, the replay queues, the squash flags, the retry and transport registers and the quarantine. Both pass. The last section compares the models' decisions and counterexamples with the RTL and the testbench.
+This life cycle is model-checked in Murphi with rumur. The models were written alongside the RTL and finished after the count and retry RTL. ``handle_messages.m`` (under ``model/``) is untimed and lets every message of the life cycle arrive in any order. ``handle_pipeline.m`` steps the read and write pipelines one clock at a time with the RTL's registers: the allocation maps and candidates, the locate, waiting and match registers of each read port, the write's bank pair chosen a cycle ahead (review R21), the reservation count array and the counts carried with each request, the match candidates, the replay queues, the squash flags, the retry and transport registers and the quarantine. Both pass. The last section compares the models' decisions and counterexamples with the RTL and the testbench.
 
 Running the models
 ==================
@@ -62,7 +62,7 @@ Checks
 
 ``cover`` statements make sure that each run reaches a double error, a merged group retried as one, a replay, a read of a reallocated handle, and a merged group with more ports than the reservation count. The pipeline model also reaches a held request merged with a new one, a group refused at the match that still takes part in the bank assignment, a read kept off the write's banks, a request losing twice in a row, a write held back by a retry, a forced bank, writes in consecutive cycles, a dropped response, and a request that waits behind a held match register and is then loaded from the waiting register.
 
-We saw each new check of the pipeline model fail on a broken copy of the model:
+Each new check of the pipeline model was seen to fail on a broken copy of the model:
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +191,7 @@ Case 8, stale read in the waiting register
 Comparison with the RTL and the testbench
 =========================================
 
-We compared each decision and each case with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above. The waiting register came after freeze and was compared in the same way. Case 8 was not run as a directed simulation, and its bench run is given in the table.
+Each decision and each case was compared with the RTL (``rtl/``) and counted, with probes on the RTL in every bench run at seed 1, how often each run reaches it. The pipeline model now follows the RTL for the write's banks, the retry and group ranking, the replay queue, the count carried from lookup, the late refusal of a cleared count and the quarantine depth. Its earlier version, which chose the write's banks as before review R21, differed from the RTL on those rows. Cases 1, 2, 5 and 6 were also run on the RTL as directed simulations outside the bench, with the outcomes given above. The waiting register came after freeze and was compared in the same way. Case 8 was not run as a directed simulation, and its bench run is given in the table.
 
 .. list-table::
    :header-rows: 1

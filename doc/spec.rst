@@ -291,7 +291,7 @@ Each phase of the handshake takes at most four ring edges. The core answers with
    * - 12
      - acknowledge low seen, a new request can be raised
 
-The data word follows the header by one edge and enters the last stage at edge 8, which is the latest edge at which the acknowledge is seen. A forwarding delay of eight ring cycles is therefore the shortest that carries the read data in the worst case. The handshake can take a new request at edge 12, so a frame whose header comes 12 ring cycles after the previous one finds it idle even at its header. Its own decision comes three edges later, and we keep those three edges as margin for the phase drift between the clocks. Frames to one slice at least 12 ring cycles apart never see busy while the core clock runs.
+The data word follows the header by one edge and enters the last stage at edge 8, which is the latest edge at which the acknowledge is seen. A forwarding delay of eight ring cycles is therefore the shortest that carries the read data in the worst case. The handshake can take a new request at edge 12, so a frame whose header comes 12 ring cycles after the previous one finds it idle even at its header. Its own decision comes three edges later, and those three edges are kept as margin for the phase drift between the clocks. Frames to one slice at least 12 ring cycles apart never see busy while the core clock runs.
 
 The status is written into the frame as it leaves. A frame that is taken while the handshake is not idle gets status 2 (busy) and causes no access. A frame that is taken while the node sees the core in reset gets status 3, which takes precedence over busy. If the core enters reset before it acknowledges, the node drops the request, and the frame gets status 3 while the access may or may not have taken effect. An acknowledged access gets status 1 (done). An access that is still pending when the status word leaves, which needs a stopped core clock, is reported busy and completes later. A read's data word carries the read data only with status 1. Frames with status 2 or 3 keep their data word unchanged.
 
@@ -458,7 +458,7 @@ RTL freeze
 
 The RTL was frozen at commit f6719dd. Its scan netlist measures 7,382.2 um2 of standard cells beside 12,016.3 um2 of macros, so at 56% the core is 163.242 x 212.220 um (34,643.2 um2, height over width 1.300) and the die, with 1.08 um at the sides and 1.35 um at top and bottom for the pins, is 165.402 x 214.920 um (35,548.2 um2). The sign-off configuration holds the core to these figures as goals. A later RTL change needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-The RTL changed once after freeze, in the read ports. The routed setup report of the first full pass (``runs/05_first_full_pass.rst``, Routed timing) misses by 267.2 ps at the slow corner, and its worst paths run from one port's registered candidate through the matcher and the match result into another port's locate register, input buffer and ``rdN_req_ready``. The match result fanned out into every port's front stages, because the locate stage moved only when the match register was freed. We added the waiting register (see Read pipeline), so the front stages move on registered state and the loop ends at the match registers, the waiting valid flags and the candidates. The latency without contention, the order of responses and the rules for their outcomes are unchanged. A port now accepts one request more behind a held request before ``rdN_req_ready`` falls, and the write's bank ranking also keeps out of the banks of a waiting request. The scan netlist grows from 7,382.2 to 7,485.3 um2 (45 flops per port and their compares), and the outline stays as fixed at freeze, which puts the starting utilization at 56.3%.
+The RTL changed once after freeze, in the read ports. The routed setup report of the first full pass (``runs/05_first_full_pass.rst``, Routed timing) misses by 267.2 ps at the slow corner, and its worst paths run from one port's registered candidate through the matcher and the match result into another port's locate register, input buffer and ``rdN_req_ready``. The match result fanned out into every port's front stages, because the locate stage moved only when the match register was freed. The waiting register was added (see Read pipeline), so the front stages move on registered state and the loop ends at the match registers, the waiting valid flags and the candidates. The latency without contention, the order of responses and the rules for their outcomes are unchanged. A port now accepts one request more behind a held request before ``rdN_req_ready`` falls, and the write's bank ranking also keeps out of the banks of a waiting request. The scan netlist grows from 7,382.2 to 7,485.3 um2 (45 flops per port and their compares), and the outline stays as fixed at freeze, which puts the starting utilization at 56.3%.
 
 The floorplan script places the core at these figures (3,023 sites by 786 rows) and only reports the utilization that the netlist gives. The banks of a column stand 1.08 um apart. Each bank's lowest output pin (``rd_out[0]``) lies 48 nm above its bottom edge, and in the first full pass its M4 wire broke the spacing rule to the bank abutting below in every column, which detailed routing could not mend. No row reaches into the gap, so it is routing space only. A column of four banks is then 190.44 um tall, which leaves 21.78 um at the south for the clock entry, the ring node and the south pins. Each column has a placement keep-out of 2 um. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
 
@@ -468,7 +468,7 @@ The zone widths follow from what each zone has to hold.
 - The spine is set by wires, not cells. Each port's stage-5 registers sit in that port's quarter of the height, so each horizontal cut through the spine carries one 256-bit bus for each port (1,024 wires), plus the 256 write data wires fanned out to both columns. These run north-south on M5 (48 nm pitch) and M7 (64 nm pitch), about 36 tracks per um. At 38 um and about 80% use after straps, M5 and M7 give about 1,100 tracks, and M3 between the cells takes the rest.
 - The east zone takes the remaining 25.5 um. Its response registers and output buffers need about 500 um2. It is lightly filled and is the first place to give width to the spine or the west zone if placement asks for it.
 
-Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to M4. East-west wires cross the bank columns on M6 only, because M5 and M7 run north-south. M6 offers 2,925 tracks over a column (187.2 um at 64 nm), and with the M6 straps kept sparse there we count on about 1,860. About 500 wires cross column A (write data and parity, bank controls, port selects, completions and retries) and about 1,000 cross column B (the four responses).
+Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to M4. East-west wires cross the bank columns on M6 only, because M5 and M7 run north-south. M6 offers 2,925 tracks over a column (187.2 um at 64 nm), and with the M6 straps kept sparse there about 1,860 are counted on. About 500 wires cross column A (write data and parity, bank controls, port selects, completions and retries) and about 1,000 cross column B (the four responses).
 
 .. list-table::
    :header-rows: 1
@@ -491,7 +491,7 @@ Clock structure
 
 ``core_clk`` enters at the south and splits near the bank columns into two branches. The register branch feeds the core flops. The macro branch feeds all twelve macros (the bank clocks and the directory read and write clocks) and arrives early, at least 45 ps before the registers' mean at the fast corner and about 80 ps at the slow corner.
 
-The early branch is there for the macros' 50 ps input hold. The fastest launch into a macro pin is an LVT flop at the fast corner with a short wire, about 20 ps, and hold has 8 ps of uncertainty. Against the 10% derate on the macro hold (55 ps), that needs an offset of about 43 ps, so we set at least 45 ps at the fast corner. The offset comes from buffer delay, which is about 1.8 times slower at the slow corner, hence about 80 ps there. Fixing the same hold with buffers would put hold buffers on about 2,700 macro inputs (264 per bank and 144 per directory copy) in the channels that are already crowded. The cost of the early branch is paid on register-to-macro setup paths, which have the slack (see Timing budget), and macro-to-register paths gain the same amount.
+The early branch is there for the macros' 50 ps input hold. The fastest launch into a macro pin is an LVT flop at the fast corner with a short wire, about 20 ps, and hold has 8 ps of uncertainty. Against the 10% derate on the macro hold (55 ps), that needs an offset of about 43 ps, so the target is at least 45 ps at the fast corner. The offset comes from buffer delay, which is about 1.8 times slower at the slow corner, hence about 80 ps there. Fixing the same hold with buffers would put hold buffers on about 2,700 macro inputs (264 per bank and 144 per directory copy) in the channels that are already crowded. The cost of the early branch is paid on register-to-macro setup paths, which have the slack (see Timing budget), and macro-to-register paths gain the same amount.
 
 ``ring_clk`` enters at the south and feeds only the ring node and its synchronizers, a tree of about 250 flops.
 
@@ -550,7 +550,7 @@ The static drop must stay within 3% per rail, about 21 mV at the typical 0.7 V. 
      - about 73
      - about 104
 
-We split the 21 mV into three roughly equal parts: the M8 and M9 mesh, the M5 and M6 straps with their vias, and the M1 and M2 rails together with the macro straps. A bank draws about 7 mA through its straps, and its path from M8 down to its M4 stripes must therefore stay below about 1 ohm.
+The 21 mV is split into three roughly equal parts: the M8 and M9 mesh, the M5 and M6 straps with their vias, and the M1 and M2 rails together with the macro straps. A bank draws about 7 mA through its straps, and its path from M8 down to its M4 stripes must therefore stay below about 1 ohm.
 
 Timing budget
 =============

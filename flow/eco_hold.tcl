@@ -3,8 +3,11 @@
 # times each corner in a session of its own, where an input's hold check can be 9 ps worse than
 # with the slow and fast corners loaded together (runs/07). This session loads the one corner
 # ECO_HOLD_CORNER (fast or typical), makes the swaps listed so far, and makes slower one cell of
-# the four levels before each register input that misses hold with 3 ps to spare. Only a cell
-# that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower, once.
+# the four levels before each register input that misses hold with 3 ps to spare, or 15 ps on a
+# path from an input port. Sign-off's own session took a reference register 12 ps earlier for the
+# input budgets than the flow's did on run 07b, and read such paths up to 14.6 ps worse (runs/07).
+# Only a cell that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower,
+# once.
 set results $::env(RESULTS_DIR)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 read_db $results/$input.odb
@@ -62,6 +65,8 @@ proc slower {cell} {
 }
 
 set endpoints [all_registers -data_pins]
+set inputs [dict create]
+foreach port [all_inputs -no_clocks] { dict set inputs [get_full_name $port] 1 }
 set report [open $results/reports/5_3_eco.rpt a]
 puts $report [format "%s corner alone, before its hold swaps: hold WNS %.1f ps" $corner [sta::worst_slack -min]]
 set made [dict create]
@@ -70,7 +75,14 @@ for {set round 0} {$round < 8} {incr round} {
     set missing 0
     foreach endpoint $endpoints {
         set hold [get_property $endpoint slack_min]
-        if {$hold eq "" || $hold >= 3.0} continue
+        if {$hold eq "" || $hold >= 15.0} continue
+        if {$hold >= 3.0} {
+            set from_port 0
+            foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
+                if {[dict exists $inputs [get_full_name $start]]} { set from_port 1; break }
+            }
+            if {!$from_port} continue
+        }
         incr missing
         set own [get_full_name [$endpoint instance]]
         foreach cell [get_fanin -to $endpoint -only_cells -flat -levels 4] {
@@ -82,12 +94,14 @@ for {set round 0} {$round < 8} {incr round} {
     }
     dict for {name cell} $chosen {
         set to [slower $cell]
-        set from [expr {[dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : [get_property $cell ref_name]}]
+        # The list names instances as the database does, with escaped brackets
+        set db_name [[sta::sta_to_db_inst $cell] getName]
+        set from [expr {[dict exists $swaps $db_name] ? [lindex [dict get $swaps $db_name] 0] : [get_property $cell ref_name]}]
         replace_cell $cell $to
-        dict set swaps $name [list $from $to]
+        dict set swaps $db_name [list $from $to]
         dict set made $name 1
     }
-    puts $report "$corner hold round $round: $missing register inputs within 3 ps, [dict size $chosen] cells made slower"
+    puts $report "$corner hold round $round: $missing register inputs within 3 ps, or 15 ps from an input, [dict size $chosen] cells made slower"
     if {![dict size $chosen]} break
 }
 puts $report [format "%s corner alone, after its hold swaps: hold WNS %.1f ps" $corner [sta::worst_slack -min]]

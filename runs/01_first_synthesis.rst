@@ -1,7 +1,7 @@
 First synthesis and the bank count
 ==================================
 
-We synthesized the full RTL with the flow's settings (``flow/config.mk``: slang front end, ``CORNER = WC``, LVT RVT SLVT, no adder map, ``-noabc``, the generated cell list) twice from the same RTL snapshot, with ``NUM_BANKS`` at 7 and at 8 through ``VERILOG_TOP_PARAMS``. Counts are instances in ``1_2_yosys.v``, read by a short script that sorts them by cell name.
+The full RTL was synthesized with the flow's settings (``flow/config.mk``: slang front end, ``CORNER = WC``, LVT RVT SLVT, no adder map, ``-noabc``, the generated cell list) twice from the same RTL snapshot, with ``NUM_BANKS`` at 7 and at 8 through ``VERILOG_TOP_PARAMS``. Counts are instances in ``1_2_yosys.v``, read by a short script that sorts them by cell name.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ We synthesized the full RTL with the flow's settings (``flow/config.mk``: slang 
      - 72,278
      - 20,663
 
-Both counts lie far above the estimate of 46,000 placed instances, before scan, taps, the clock tree and hold buffers. A bank costs about 3,300 instances here, roughly twice the plan's figure, because its write fan-out and crossbar inputs are 256 bits wide. No legal bank count comes near the estimate, so we correct the estimate rather than the design, and nothing is added or removed to reach a number.
+Both counts lie far above the estimate of 46,000 placed instances, before scan, taps, the clock tree and hold buffers. A bank costs about 3,300 instances here, roughly twice the plan's figure, because its write fan-out and crossbar inputs are 256 bits wide. No legal bank count comes near the estimate, so the estimate is corrected rather than the design, and nothing is added or removed to reach a number.
 
 Where the count comes from:
 

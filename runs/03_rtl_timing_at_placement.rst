@@ -1,7 +1,7 @@
 RTL timing at placement
 =======================
 
-Run 02 missed setup by 350.6 ps at global placement. We changed the RTL for its failing classes and placed the design again with ``make place FLOW_WORK=build/rtl2/flow`` after each round (SS corner, 5% OCV, 28 ps uncertainty, scan flops and clock gates in, ideal clocks, parasitics estimated from placement). The RTL of the last round is commit 7448ccb. The physical stages of those rounds were the working copies of ``flow/flow.mk``, ``flow/pdn.tcl`` and ``flow/place.tcl`` at the time, which differ from the committed ones in their reports and in the power grid, so the same RTL was also placed by CI with the committed stages (last row).
+Run 02 missed setup by 350.6 ps at global placement. The RTL was changed for its failing classes and the design placed again with ``make place FLOW_WORK=build/rtl2/flow`` after each round (SS corner, 5% OCV, 28 ps uncertainty, scan flops and clock gates in, ideal clocks, parasitics estimated from placement). The RTL of the last round is commit 7448ccb. The physical stages of those rounds were the working copies of ``flow/flow.mk``, ``flow/pdn.tcl`` and ``flow/place.tcl`` at the time, which differ from the committed ones in their reports and in the power grid, so the same RTL was also placed by CI with the committed stages (last row).
 
 Over the rounds the RTL changed in three places, with no documented cycle moved: per-handle state (both counts, the free-handle map) is sized by the residency of 224 handles; the write's banks are ranked from a bank mask that each directory entry now stores in its spare bits [31:20], so no decoder follows the macro; and the completion path of the reference counts and the read ports' replay logic were restructured.
 

@@ -6,7 +6,7 @@ Run 05 missed setup by 267.2 ps at SS in the read ports' match loop, and its rec
 Placement parasitics
 --------------------
 
-On run 05's routed database the kit's wire values read the worst setup path 139 ps optimistic against extraction, while global-route estimates with the kit's layer values came within 3 ps. We fitted ``set_wire_rc`` on that database, as extracted R and C over the Steiner length of every net longer than 20 um, and the flow now reads them at placement and in the clock stage (``flow/wire_rc.tcl``).
+On run 05's routed database the kit's wire values read the worst setup path 139 ps optimistic against extraction, while global-route estimates with the kit's layer values came within 3 ps. ``set_wire_rc`` was fitted on that database, as extracted R and C over the Steiner length of every net longer than 20 um, and the flow now reads them at placement and in the clock stage (``flow/wire_rc.tcl``).
 
 .. list-table::
    :header-rows: 1

@@ -69,3 +69,12 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - no routing violation, DRC deck clean, LVS clean
      - 8,714 cells, 12,016 macros
+   * - ``07_eco.rst``
+     - ECO stage 523e6bb on run 06's routed database (07a swaps only, 07b edits and a new detailed route, 07c 07b's routes and the committed swap stage), release 1.1
+     - the ECO stage, GDS and the whole sign-off (07b: SIGNOFF OPEN, 26 checks passing; open: hold on input ports, electrical, clocks)
+     - +10.4, extracted (07c)
+     - 0
+     - +1.4 (FF), +15.7 (SS); sign-off -9.8 at FF on input ports
+     - 0 gcells
+     - no routing violation after the ECO's detailed route, DRC deck clean, LVS clean
+     - 8,725 cells (07b), 12,016 macros
