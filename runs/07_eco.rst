@@ -100,7 +100,7 @@ The slew repair of the edit session timed its new buffers' nets without parasiti
 The swap stage with the hold sessions (run 07c)
 -----------------------------------------------
 
-Run 07a's sign-off found hold -6.3 ps at FF on ``rd0_req_valid`` to ``g_read[0].u_port.head[0]``, where the stage had read +3.0 ps with the slow and fast corners loaded together. The stage now ends with a hold pass in a session of its own for FF and one for TT (``flow/eco_hold.tcl``), which makes slower only cells with at least 40 ps of setup slack at SS as the main session listed them. On run 07b's routes the FF session read +1.4 ps alone as well, and made one swap; the TT session read +3.5 ps and made none. So loading one corner does not reproduce sign-off's hold on that input here, and its cause is not found.
+Run 07a's sign-off found hold -6.3 ps at FF on ``rd0_req_valid`` to ``g_read[0].u_port.head[0]``, where the stage had read +3.0 ps with the slow and fast corners loaded together. The stage now ends with a hold pass in a session of its own for FF and one for TT (``flow/eco_hold.tcl``), which makes slower only cells with at least 40 ps of setup slack at SS as the main session listed them. On run 07b's routes the FF session read +1.4 ps alone as well, and made one swap; the TT session read +3.5 ps and made none. So loading one corner does not reproduce sign-off's hold on that input here, and its cause is not found. The full sign-off run on run 07c (``signoff run --record -j 4``, its views in a copy of ``release/``) gave SIGNOFF OPEN with 26 checks passing, as run 07b: hold -7.5 ps at FF on 6 endpoints (``rd1_req_valid`` to ``g_read[1].u_port.spare[1]``) with TT passing, and electrical and clocks as in run 07b. Release 1.1 and ``runs/signoff.csv`` stay with run 07b.
 
 Sign-off and release 1.1
 ------------------------
@@ -120,7 +120,7 @@ Sign-off and release 1.1
     figures: ... cell_area_um2=8725.1 wire_length_um=9.8448e+05 power_mw=108.89 setup_slack_ns=0.011177 hold_slack_ns=-0.00979 ...
     SIGNOFF OPEN erica_pb (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
 
-Every setup item passes, and DRC, LVS, routing, equivalence, gate-level simulation, IR drop, power, crossings, coverage, mutants and rebuilt pass. The same run on run 07a (threshold swaps only) gave setup passing too, hold -6.3 ps at FF on ``rd0_req_valid`` to ``g_read[0].u_port.head[0]`` (6 endpoints) and -0.05 ps at TT, 76 pins over the slew limit at SS, and run 06's port register still at 85.1 ps.
+Every setup item passes, and DRC (on 75 of the die's 374 windows, as the run draws them), LVS, routing, equivalence, gate-level simulation, IR drop, power, crossings, coverage, mutants and rebuilt pass. The same run on run 07a (threshold swaps only) gave setup passing too, hold -6.3 ps at FF on ``rd0_req_valid`` to ``g_read[0].u_port.head[0]`` (6 endpoints) and -0.05 ps at TT, 76 pins over the slew limit at SS, and run 06's port register still at 85.1 ps.
 
 Sign-off's hold path on run 07b counts the input's budget from ``u_matcher.taken[0]``, whose clock arrives at 381.1 ps at FF; the flow's session, with the same SDC and one corner loaded, counts it from a register at 393.4 ps, and reads +4.8 ps on the same path. The reference register is chosen by the SDC's ``at_mean_arrival`` in each session, and the two sessions choose differently. Why was not found.
 

@@ -76,5 +76,5 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0
      - +1.4 (FF), +15.7 (SS); sign-off -9.8 at FF on input ports
      - 0 gcells
-     - no routing violation after the ECO's detailed route, DRC deck clean, LVS clean
+     - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
      - 8,725 cells (07b), 12,016 macros

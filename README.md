@@ -26,7 +26,7 @@ Figures are from run 07b, timed on parasitics extracted from the routed layout, 
 | Placed instances | about 46,000 (estimate) | 73,218 standard cells without taps and fill (4,975 hold buffers, 810 clock tree cells), and 11 macros | run 07b |
 | Pin edges and order | as in `doc/spec.rst` | pass on the final database (own checks); table in `doc/pin_order.csv` (run 06) | run 07b |
 | Cell list | no banned cell, SLVT at most 28% | none banned, SLVT 13.9% (own checks) | run 07b |
-| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation, DRC and LVS clean | run 07b |
+| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation; sign-off's DRC (on 75 of the die's 374 windows, which its run draws) and LVS pass | run 07b |
 | IR drop | 3% per rail | passes (sign-off `ir`, static, fed at the M9 pins) | run 07b |
 | Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 07b |
 | Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 07b |
