@@ -21,9 +21,6 @@ suppress_message STA 1212
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
 set list_file [open $::env(DONT_USE_LIST)]
 set dont_use [read $list_file]
@@ -33,11 +30,16 @@ set_dont_use [get_lib_cells -quiet $dont_use]
 set barred [dict create]
 foreach name $dont_use { dict set barred $name 1 }
 
-# EXTRACTED PARASITICS
+# EXTRACTED PARASITICS, THEN THE SDC
+# The SPEF is read before the SDC, as in sign-off's session: the SDC's at_mean_arrival picks the
+# reference register for the port budgets from the arrivals at the time it is read, and before the
+# SPEF those are timed without wires (runs/08: a register 12 ps off the extracted mean was taken).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_3_eco_before.spef
 foreach corner {slow fast} { read_spef -corner $corner $results/5_3_eco_before.spef }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 set report_file $reports/5_3_eco.rpt
 file delete $report_file

@@ -1,7 +1,10 @@
 # ECO ON THE ROUTED DATABASE, PART 1: THE EDITS
 # Timing is read on parasitics extracted from the routed database. The edits (a clock buffer for a
 # late port register, slew and capacitance repair, setup and hold repair) are made with the global
-# router open, as the resizer needs it, so that the nets they touch get new route guides. Part 2
+# router open, as the resizer needs it, so that the nets they touch get new route guides. The
+# resizer times the nets that it makes with no wire (EST-0027), and sign-off found 20 pins over the
+# slew limit on them (runs/07). Once the edits are placed, every net is estimated from placement
+# (flow/wire_rc.tcl) and slew and capacitance are repaired a second time (runs/08). Part 2
 # (flow/eco_route.tcl) then routes the block again on the guides, and parts 3 and 4
 # (flow/eco.tcl, flow/eco_apply.tcl) swap threshold flavours on the new routes.
 set results $::env(RESULTS_DIR)
@@ -14,9 +17,8 @@ suppress_message STA 1212
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 set list_file [open $::env(DONT_USE_LIST)]
 set dont_use [read $list_file]
@@ -24,12 +26,17 @@ close $list_file
 if {![llength $dont_use]} { error "empty do-not-use list $::env(DONT_USE_LIST)" }
 set_dont_use [get_lib_cells -quiet $dont_use]
 
-# EXTRACTED PARASITICS
+# EXTRACTED PARASITICS, THEN THE SDC
+# The SPEF is read before the SDC, as in sign-off's session: the SDC's at_mean_arrival picks the
+# reference register for the port budgets from the arrivals at the time it is read, and before the
+# SPEF those are timed without wires (runs/08: a register 12 ps off the extracted mean was taken).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $results/5_3_eco_edit_before.spef
 read_spef -corner slow $results/5_3_eco_edit_before.spef
 read_spef -corner fast $results/5_3_eco_edit_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 
 set report_file $reports/5_3_eco_edit.rpt
 file delete $report_file
@@ -132,34 +139,61 @@ dict for {name inst} $port_registers {
     dict lappend port_clock_pins [get_full_name [lindex [get_property $pin clocks] 0]] $pin
 }
 if {[dict size $port_registers] < 100} { error "only [dict size $port_registers] port registers found" }
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
-    return [expr {$total / [llength $pins]}]
-}
+# Sign-off measures each register's clock arrival midway between its early and late latency, and
+# the mean over all the clock's registers, at each corner (signoff help timing, clocks). This
+# session takes the same measure, from the SDC's helper (::clock_arrival::measure). A register that
+# lies later than the limit less ECO_PORT_MARGIN (16 ps) at either corner is moved: run 07b's ECO
+# left its port registers 7 to 14 ps later than this measure found before the edits (runs/08).
 set period [get_property [get_clocks core_clk] period]
 set port_limit [expr {0.05 * $period}]
-set means [dict map {clock pins} $port_clock_pins { mean_arrival $pins }]
+set port_margin [expr {[info exists ::env(ECO_PORT_MARGIN)] ? $::env(ECO_PORT_MARGIN) : 16.0}]
+set offsets [dict create]
+dict for {clock pins} $port_clock_pins {
+    lassign [::clock_arrival::measure $clock] name all means
+    if {![dict size $means]} { error "no clock arrival measured for $clock" }
+    set by_name [dict create]
+    dict for {pin corners} $all { dict set by_name [get_full_name $pin] $corners }
+    set worst_late -1e9
+    set worst_early 1e9
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {![dict exists $by_name $name]} { error "no clock arrival measured at $name" }
+        set late -1e9
+        set early 1e9
+        set slow_offset ""
+        dict for {corner time} [dict get $by_name $name] {
+            set offset [expr {1e12 * ($time - [dict get $means $corner])}]
+            if {$corner eq "slow"} { set slow_offset $offset }
+            set late [expr {max($late, $offset)}]
+            set early [expr {min($early, $offset)}]
+        }
+        if {$slow_offset eq ""} { error "no slow-corner clock arrival at $name" }
+        dict set offsets $name [list $late $early $slow_offset]
+        set worst_late [expr {max($worst_late, $late)}]
+        set worst_early [expr {min($worst_early, $early)}]
+    }
+    set mean_text [join [lmap {corner time} $means { format "%s %.1f ps" $corner [expr {1e12 * $time}] }] ", "]
+    note [format "port registers of %s: %d; mean clock arrival of its registers %s; port registers from %.1f to %+.1f ps of it; limit %.1f ps, moved from %.1f ps" \
+        $clock [llength $pins] $mean_text $worst_early $worst_late $port_limit [expr {$port_limit - $port_margin}]]
+}
 set buffer_delay 30.0
 # Half of 28.3 ohm/um times 0.210 fF/um, in ps per um squared
 set wire_ps_per_um2 0.00297
 set port_cell BUFx12f_ASAP7_75t_L
-dict for {clock pins} $port_clock_pins {
-    note [format "port registers of %s: %d, mean clock arrival %.1f ps at SS, limit %.1f ps" $clock [llength $pins] [dict get $means $clock] $port_limit]
-}
-# Only a register that its clock net serves alone is given a new buffer, so that no branch of the
-# tree that serves other registers changes. The choices are all made before the first edit.
+# The choices are all made before the first edit. A register on a clock net with other loads is
+# taken off it alone; the others stay on the net as it was.
 set moves {}
 dict for {clock pins} $port_clock_pins {
-    set mean [dict get $means $clock]
     foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival - $mean < $port_limit} continue
-        set clock_net [get_nets -of_objects $pin]
-        if {[llength [get_pins -of_objects $clock_net -filter "direction == input"]] != 1} {
-            note [format "  %s: %.1f ps after the mean, on a clock net with other loads, left as it is" [get_full_name $pin] [expr {$arrival - $mean}]]
-            continue
+        lassign [dict get $offsets [get_full_name $pin]] late early slow_offset
+        if {$early < -($port_limit - $port_margin)} {
+            note [format "  %s: %.1f ps before the mean, left as it is (only late registers are moved)" [get_full_name $pin] [expr {-$early}]]
         }
+        if {$late < $port_limit - $port_margin} continue
+        set clock_net [get_nets -of_objects $pin]
+        set shared [expr {[llength [get_pins -of_objects $clock_net -filter "direction == input"]] > 1}]
+        # The late arrival that would put the register on the mean at the slow corner
+        set target [expr {[get_property $pin arrival_max_rise] - $slow_offset}]
         # The clock nets above the register, up to the first cell that is not a buffer
         set best ""
         set best_error 1e9
@@ -177,30 +211,30 @@ dict for {clock pins} $port_clock_pins {
             lassign [location_of $pin] px py
             set length [expr {abs($sx - $px) + abs($sy - $py)}]
             set estimate [expr {[get_property $input arrival_max_rise] + $buffer_delay + $wire_ps_per_um2 * $length * $length}]
-            if {abs($estimate - $mean) < $best_error} {
+            if {abs($estimate - $target) < $best_error} {
                 set best $net
-                set best_error [expr {abs($estimate - $mean)}]
-                set best_estimate [expr {$estimate - $mean}]
+                set best_error [expr {abs($estimate - $target)}]
+                set best_estimate [expr {$estimate - $target}]
             }
         }
         if {$best eq ""} {
-            note [format "  %s: %.1f ps after the mean, with no buffer above it, left as it is" [get_full_name $pin] [expr {$arrival - $mean}]]
+            note [format "  %s: %.1f ps after the mean, with no buffer above it, left as it is" [get_full_name $pin] $late]
             continue
         }
-        lappend moves [list $pin $best [expr {$arrival - $mean}] $best_estimate]
+        lappend moves [list $pin $best $late $best_estimate $shared]
     }
 }
 set rehung 0
 foreach move $moves {
-    lassign $move pin best late estimate
+    lassign $move pin best late estimate shared
     set old_net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell $port_cell -load_pins $pin -location [location_of $pin] -buffer_name clk_port -net_name clk_port_net
     set buffer [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
     set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
     disconnect_pin $old_net $buffer_input
     connect_pin $best $buffer_input
-    note [format "  %s: %.1f ps after the mean, now fed from %s by %s (estimate %.1f ps from the mean)" [get_full_name $pin] $late \
-        [get_full_name $best] [get_full_name $buffer] $estimate]
+    note [format "  %s: %.1f ps after the mean%s, now fed from %s by %s (estimate %.1f ps from the mean)" [get_full_name $pin] $late \
+        [expr {$shared ? " on a shared leaf net" : ""}] [get_full_name $best] [get_full_name $buffer] $estimate]
     incr rehung
     # Repeaters left without a load are removed
     set net $old_net
@@ -225,30 +259,65 @@ note "port registers given their own clock buffer: $rehung"
 repair_design -slew_margin 10 -cap_margin 5
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 8
-report_corners "after the edits (touched nets without extraction)"
+report_corners "after the edits (touched nets without wires)"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
-# Every cell that the edits left as it was is locked, so that legalisation moves only the others
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-        lappend changed $inst
+# Every cell that the edits left as it was is locked, so that legalisation moves only the others.
+# Returns the cells that are new, resized or moved against the snapshot.
+proc snapshot {} {
+    set found [dict create]
+    foreach inst [$::block getInsts] {
+        dict set found [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     }
+    return $found
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+proc place_changed {before} {
+    set changed {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement
+    return $changed
 }
-check_placement
+proc count_removed {before} {
+    set removed 0
+    dict for {name value} $before {
+        if {[$::block findInst $name] eq "NULL"} { incr removed }
+    }
+    return $removed
+}
+set changed [place_changed $before]
 global_route -end_incremental
+note "cells new, resized or moved: [llength $changed], removed: [count_removed $before]"
 
-set removed 0
-dict for {name value} $before {
-    if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-note "cells new, resized or moved: [llength $changed], removed: $removed"
+# SLEW AND CAPACITANCE ONCE MORE
+# Every net is now estimated from its placement (flow/wire_rc.tcl), the edits' new nets with their
+# wires, and slew and capacitance are repaired again with a margin of 20%: the estimates read the
+# new repeater nets of run 07b 18% under extraction (wire30034, 21.8 fF against 26.7). The
+# extracted parasitics are not read again, since they no longer fit the nets that the edits split;
+# with them, the second repair read setup 166 ps worse (runs/08). Global-route parasitics don't
+# serve either: on this routed database they read hold 120 ps worse than extraction, and the
+# resizer then fails to build trees from the global routes (RSZ-0074); repair_timing after
+# placement estimates stops with GRT-0703 (runs/08). Setup and hold are left to parts 3 and 4.
+estimate_parasitics -placement
+report_corners "on placement estimates, after the edits"
+note "slew and capacitance on placement estimates, after the edits (limits less 20%):"
+set second [snapshot]
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+set changed [place_changed $second]
+global_route -end_incremental
+note "second slew repair: cells new, resized or moved: [llength $changed], removed: [count_removed $second]"
+report_corners "on placement estimates, after the second slew repair"
+note "slew and capacitance on placement estimates, at the end:"
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 write_db $results/5_3_eco_edit.odb

@@ -4,8 +4,7 @@
 # with the slow and fast corners loaded together (runs/07). This session loads the one corner
 # ECO_HOLD_CORNER (fast or typical), makes the swaps listed so far, and makes slower one cell of
 # the four levels before each register input that misses hold with 3 ps to spare, or 15 ps on a
-# path from an input port. Sign-off's own session took a reference register 12 ps earlier for the
-# input budgets than the flow's did on run 07b, and read such paths up to 14.6 ps worse (runs/07).
+# path from an input port.
 # Only a cell that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower,
 # once.
 set results $::env(RESULTS_DIR)
@@ -28,10 +27,12 @@ if {$corner eq "fast"} {
     error "ECO_HOLD_CORNER is $corner, not fast or typical"
 }
 foreach lib $libs { read_liberty $lib }
+# The SPEF is read before the SDC, as in sign-off's session: the SDC's at_mean_arrival picks the
+# reference register for the port budgets from the arrivals at the time it is read, and before the
+# SPEF those are timed without wires (runs/08: a register 12 ps off the extracted mean was taken).
+read_spef $results/5_3_eco_before.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $results/5_3_eco_before.spef
 
 set list_file [open $::env(DONT_USE_LIST)]
 set barred [dict create]
