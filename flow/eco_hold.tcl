@@ -4,7 +4,7 @@
 # with the slow and fast corners loaded together (runs/07). This session loads the one corner
 # ECO_HOLD_CORNER (fast or typical), makes the swaps listed so far, and makes slower one cell of
 # the four levels before each register input that misses hold with 3 ps to spare, or 15 ps on a
-# path from an input port.
+# path from an input port, and before each macro data input with less than 12 ps.
 # Only a cell that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower,
 # once.
 set results $::env(RESULTS_DIR)
@@ -68,6 +68,18 @@ proc slower {cell} {
 set endpoints [all_registers -data_pins]
 set inputs [dict create]
 foreach port [all_inputs -no_clocks] { dict set inputs [get_full_name $port] 1 }
+# The macros' data inputs are held to 12 ps: doc/spec.rst (Clock tree targets) asks for 10 ps of
+# hold at them at FF
+set macro_inputs [dict create]
+foreach cell [get_cells -hierarchical *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input && !is_clock"] {
+        dict set macro_inputs [get_full_name $pin] 1
+        lappend endpoints $pin
+    }
+}
+if {[dict size $macro_inputs] < 100} { error "only [dict size $macro_inputs] macro data inputs found" }
+set endpoints [lsort -unique $endpoints]
 set report [open $results/reports/5_3_eco.rpt a]
 puts $report [format "%s corner alone, before its hold swaps: hold WNS %.1f ps" $corner [sta::worst_slack -min]]
 set made [dict create]
@@ -77,7 +89,9 @@ for {set round 0} {$round < 8} {incr round} {
     foreach endpoint $endpoints {
         set hold [get_property $endpoint slack_min]
         if {$hold eq "" || $hold >= 15.0} continue
-        if {$hold >= 3.0} {
+        if {[dict exists $macro_inputs [get_full_name $endpoint]]} {
+            if {$hold >= 12.0} continue
+        } elseif {$hold >= 3.0} {
             set from_port 0
             foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
                 if {[dict exists $inputs [get_full_name $start]]} { set from_port 1; break }
@@ -102,7 +116,7 @@ for {set round 0} {$round < 8} {incr round} {
         dict set swaps $db_name [list $from $to]
         dict set made $name 1
     }
-    puts $report "$corner hold round $round: $missing register inputs within 3 ps, or 15 ps from an input, [dict size $chosen] cells made slower"
+    puts $report "$corner hold round $round: $missing register inputs within 3 ps, or 15 ps from an input, or macro inputs within 12 ps, [dict size $chosen] cells made slower"
     if {![dict size $chosen]} break
 }
 puts $report [format "%s corner alone, after its hold swaps: hold WNS %.1f ps" $corner [sta::worst_slack -min]]

@@ -10,11 +10,12 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
 # A routed database is extracted, and the one SPEF serves both corners, since ASAP7 has one RC set.
+# Its SPEF is read before the SDC, as in sign-off's session: the SDC's at_mean_arrival picks the
+# reference register for the port budgets from the arrivals at the time it is read (runs/08).
 # Anything earlier is timed on placement estimates.
 if {[grt::have_detailed_route [ord::get_db_block]]} {
     set parasitics "extracted"
@@ -23,7 +24,9 @@ if {[grt::have_detailed_route [ord::get_db_block]]} {
     write_spef $results/$stage.spef
     read_spef -corner slow $results/$stage.spef
     read_spef -corner fast $results/$stage.spef
+    read_sdc $::env(SDC_FILE)
 } else {
+    read_sdc $::env(SDC_FILE)
     set parasitics "placement estimates"
     source [file join [file dirname [info script]] wire_rc.tcl]
     estimate_parasitics -placement

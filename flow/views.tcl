@@ -56,10 +56,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # output load is taken off too, because the model adds the chip's load to a clock
   # to output that would otherwise hold the SDC's 5 fF already. The SPEF is read after
   # that load, since a load set later is timed wrongly until the SPEF is read again, and
-  # without it the extraction stays in the database and the model has no wire delay.
+  # without it the extraction stays in the database and the model has no wire delay. It is
+  # read before the SDC as well, as in sign-off's session, since the SDC's at_mean_arrival
+  # picks the reference register for the port budgets from the arrivals when it is read
+  # (runs/08).
   set ::env(SIGNOFF_MODE) func
   set ::env(TIMING_VIEW) 1
   set ::clock_tree_built 1
+  read_spef $views/erica_pb_$corner.spef
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   set_load 0 [all_outputs]
