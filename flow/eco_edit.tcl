@@ -224,36 +224,58 @@ dict for {clock pins} $port_clock_pins {
         lappend moves [list $pin $best $late $best_estimate $shared]
     }
 }
-set rehung 0
+# The registers fed from one upstream net share one new buffer, placed at that net's driver, so
+# that the upstream net gains one load and a short wire. Run 08b gave each register a buffer of its
+# own at the register: 9 buffers and their wires on one net (62 fF) made the leaf buffer after it
+# 84 ps slow and the registers left on that leaf 60 ps late (hold -41.3 ps at FF); one buffer for
+# each pair of old and upstream net, at the registers, still read -20.1 ps on placement
+# estimates (runs/08).
+set groups [dict create]
 foreach move $moves {
-    lassign $move pin best late estimate shared
-    set old_net [get_nets -of_objects $pin]
-    insert_buffer -buffer_cell $port_cell -load_pins $pin -location [location_of $pin] -buffer_name clk_port -net_name clk_port_net
-    set buffer [[get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] instance]
+    dict lappend groups [get_full_name [lindex $move 1]] $move
+}
+set rehung 0
+dict for {key group} $groups {
+    set pins [lmap move $group { lindex $move 0 }]
+    set best [lindex $group 0 1]
+    set old_nets [lsort -unique [lmap pin $pins { get_full_name [get_nets -of_objects $pin] }]]
+    set source [get_pins -of_objects $best -filter "direction == output"]
+    insert_buffer -buffer_cell $port_cell -load_pins $pins -location [location_of $source] -buffer_name clk_port \
+        -net_name clk_port_net -load_pins_on_diff_nets
+    set new_net [get_nets -of_objects [lindex $pins 0]]
+    set buffer [[get_pins -of_objects $new_net -filter "direction == output"] instance]
     set buffer_input [get_pins -of_objects $buffer -filter "direction == input"]
-    disconnect_pin $old_net $buffer_input
-    connect_pin $best $buffer_input
-    note [format "  %s: %.1f ps after the mean%s, now fed from %s by %s (estimate %.1f ps from the mean)" [get_full_name $pin] $late \
-        [expr {$shared ? " on a shared leaf net" : ""}] [get_full_name $best] [get_full_name $buffer] $estimate]
-    incr rehung
+    set feeding [get_nets -of_objects $buffer_input]
+    if {[get_full_name $feeding] ne [get_full_name $best]} {
+        disconnect_pin $feeding $buffer_input
+        connect_pin $best $buffer_input
+    }
+    foreach move $group {
+        lassign $move pin best late estimate shared
+        note [format "  %s: %.1f ps after the mean%s, now fed from %s by %s (estimate %.1f ps from the mean)" [get_full_name $pin] $late \
+            [expr {$shared ? " on a shared leaf net" : ""}] [get_full_name $best] [get_full_name $buffer] $estimate]
+        incr rehung
+    }
     # Repeaters left without a load are removed
-    set net $old_net
-    while {1} {
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $loads] || $driver eq ""} break
-        set cell [$driver instance]
-        if {![get_property [get_property $cell liberty_cell] is_buffer]} break
-        set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-        note "  removed [get_full_name $cell], which drove nothing"
-        set dbinst [sta::sta_to_db_inst $cell]
-        foreach iterm [$dbinst getITerms] { $iterm disconnect }
-        odb::dbInst_destroy $dbinst
-        odb::dbNet_destroy [sta::sta_to_db_net $net]
-        set net $input_net
+    foreach old_name $old_nets {
+        set net [get_nets -quiet $old_name]
+        while {[llength $net]} {
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $loads] || $driver eq ""} break
+            set cell [$driver instance]
+            if {![get_property [get_property $cell liberty_cell] is_buffer]} break
+            set input_net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            note "  removed [get_full_name $cell], which drove nothing"
+            set dbinst [sta::sta_to_db_inst $cell]
+            foreach iterm [$dbinst getITerms] { $iterm disconnect }
+            odb::dbInst_destroy $dbinst
+            odb::dbNet_destroy [sta::sta_to_db_net $net]
+            set net $input_net
+        }
     }
 }
-note "port registers given their own clock buffer: $rehung"
+note "port registers moved: $rehung, with [dict size $groups] new clock buffers"
 
 # SLEW, CAPACITANCE, SETUP AND HOLD
 repair_design -slew_margin 10 -cap_margin 5

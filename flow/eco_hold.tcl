@@ -6,7 +6,8 @@
 # the four levels before each register input that misses hold with 3 ps to spare, or 15 ps on a
 # path from an input port, and before each macro data input with less than 12 ps.
 # Only a cell that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower,
-# once.
+# by two flavours at most in the session (SLVT to LVT to RVT): with one, run 08b's FF session ran
+# out of cells before 76 register inputs.
 set results $::env(RESULTS_DIR)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 read_db $results/$input.odb
@@ -102,7 +103,7 @@ for {set round 0} {$round < 8} {incr round} {
         set own [get_full_name [$endpoint instance]]
         foreach cell [get_fanin -to $endpoint -only_cells -flat -levels 4] {
             set name [get_full_name $cell]
-            if {$name eq $own || ![dict exists $allowed $name] || [dict exists $made $name] || [slower $cell] eq ""} continue
+            if {$name eq $own || ![dict exists $allowed $name] || ([dict exists $made $name] && [dict get $made $name] >= 2) || [slower $cell] eq ""} continue
             dict set chosen $name $cell
             break
         }
@@ -114,7 +115,7 @@ for {set round 0} {$round < 8} {incr round} {
         set from [expr {[dict exists $swaps $db_name] ? [lindex [dict get $swaps $db_name] 0] : [get_property $cell ref_name]}]
         replace_cell $cell $to
         dict set swaps $db_name [list $from $to]
-        dict set made $name 1
+        dict incr made $name
     }
     puts $report "$corner hold round $round: $missing register inputs within 3 ps, or 15 ps from an input, or macro inputs within 12 ps, [dict size $chosen] cells made slower"
     if {![dict size $chosen]} break
