@@ -4,8 +4,9 @@ BACKEND_THREADS := 8
 # The ECO stage repairs the routed database on extracted parasitics. With ECO_REROUTE = 1 it first
 # makes the edits that need new wires (flow/eco_edit.tcl: a clock buffer for a late port register,
 # slew, setup and hold repair) and routes the block again on its guides (flow/eco_route.tcl). It
-# then chooses threshold swaps (flow/eco.tcl, and flow/eco_hold.tcl at FF and TT alone) and makes
-# them (flow/eco_apply.tcl), which needs no new routing. Set ECO to 0 to finish from the routed database.
+# then chooses threshold swaps (flow/eco.tcl, flow/eco_hold.tcl at FF and TT alone, and
+# flow/eco_setup.tcl at SS alone) and makes them (flow/eco_apply.tcl), which needs no new routing. Set ECO to 0
+# to finish from the routed database.
 ECO_REROUTE ?= 1
 ECO ?= 1
 
@@ -60,7 +61,7 @@ route: $(FLOW_RESULTS)/5_2_route.odb
 ECO_INPUT := $(if $(filter 1,$(ECO_REROUTE)),5_3_eco_route,5_2_route)
 
 $(STAMPS)/eco.sha256: $(STAMPS)/route.sha256 backend-stamps-force
-	$(call backend_stamp,$(STAMPS)/route.sha256 flow/eco_edit.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_hold.tcl flow/eco_apply.tcl,$(SLOW_LIBS) $(FAST_LIBS) ECO_REROUTE=$(ECO_REROUTE))
+	$(call backend_stamp,$(STAMPS)/route.sha256 flow/eco_edit.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_setup.tcl flow/eco_hold.tcl flow/eco_apply.tcl,$(SLOW_LIBS) $(FAST_LIBS) ECO_REROUTE=$(ECO_REROUTE))
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(STAMPS)/eco.sha256 | $(FLOW_RESULTS)/5_2_route.odb
 ifeq ($(ECO_REROUTE),1)
@@ -70,6 +71,7 @@ endif
 	$(call run_backend,eco,5_3_eco,ECO_INPUT=$(ECO_INPUT))
 	$(call run_backend,eco_hold,5_3_eco_hold_fast,ECO_INPUT=$(ECO_INPUT) ECO_HOLD_CORNER=fast)
 	$(call run_backend,eco_hold,5_3_eco_hold_typical,ECO_INPUT=$(ECO_INPUT) ECO_HOLD_CORNER=typical)
+	$(call run_backend,eco_setup,5_3_eco_setup_slow,ECO_INPUT=$(ECO_INPUT))
 	$(call run_backend,eco_apply,5_3_eco_apply,ECO_INPUT=$(ECO_INPUT))
 
 eco: $(FLOW_RESULTS)/5_3_eco.odb

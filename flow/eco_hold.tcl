@@ -3,11 +3,13 @@
 # times each corner in a session of its own, where an input's hold check can be 9 ps worse than
 # with the slow and fast corners loaded together (runs/07). This session loads the one corner
 # ECO_HOLD_CORNER (fast or typical), makes the swaps listed so far, and makes slower one cell of
-# the four levels before each register input that misses hold with 3 ps to spare, or 15 ps on a
-# path from an input port, and before each macro data input with less than 12 ps.
-# Only a cell that flow/eco.tcl listed with at least 40 ps of setup slack at SS is made slower,
-# by two flavours at most in the session (SLVT to LVT to RVT): with one, run 08b's FF session ran
-# out of cells before 76 register inputs.
+# the four levels before each register input that misses hold with 3 ps to spare, and before each
+# macro data input with less than 12 ps. Only a cell that flow/eco.tcl listed with at least 40 ps
+# of setup slack at SS is made slower, once. Paths from input ports had a margin of 15 ps while
+# the ECO read the SDC before the SPEF (runs/07); with both corners' budgets now as sign-off's,
+# that margin only made the paths slower: run 08c's swaps for it took setup at SS from +9.4 to
+# -10.3 ps on the read request inputs, several cells of one path each within its own 40 ps
+# (runs/08).
 set results $::env(RESULTS_DIR)
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route"}]
 read_db $results/$input.odb
@@ -67,8 +69,6 @@ proc slower {cell} {
 }
 
 set endpoints [all_registers -data_pins]
-set inputs [dict create]
-foreach port [all_inputs -no_clocks] { dict set inputs [get_full_name $port] 1 }
 # The macros' data inputs are held to 12 ps: doc/spec.rst (Clock tree targets) asks for 10 ps of
 # hold at them at FF
 set macro_inputs [dict create]
@@ -89,21 +89,14 @@ for {set round 0} {$round < 8} {incr round} {
     set missing 0
     foreach endpoint $endpoints {
         set hold [get_property $endpoint slack_min]
-        if {$hold eq "" || $hold >= 15.0} continue
-        if {[dict exists $macro_inputs [get_full_name $endpoint]]} {
-            if {$hold >= 12.0} continue
-        } elseif {$hold >= 3.0} {
-            set from_port 0
-            foreach start [get_fanin -to $endpoint -startpoints_only -flat] {
-                if {[dict exists $inputs [get_full_name $start]]} { set from_port 1; break }
-            }
-            if {!$from_port} continue
-        }
+        if {$hold eq ""} continue
+        set margin [expr {[dict exists $macro_inputs [get_full_name $endpoint]] ? 12.0 : 3.0}]
+        if {$hold >= $margin} continue
         incr missing
         set own [get_full_name [$endpoint instance]]
         foreach cell [get_fanin -to $endpoint -only_cells -flat -levels 4] {
             set name [get_full_name $cell]
-            if {$name eq $own || ![dict exists $allowed $name] || ([dict exists $made $name] && [dict get $made $name] >= 2) || [slower $cell] eq ""} continue
+            if {$name eq $own || ![dict exists $allowed $name] || [dict exists $made $name] || [slower $cell] eq ""} continue
             dict set chosen $name $cell
             break
         }
@@ -115,10 +108,46 @@ for {set round 0} {$round < 8} {incr round} {
         set from [expr {[dict exists $swaps $db_name] ? [lindex [dict get $swaps $db_name] 0] : [get_property $cell ref_name]}]
         replace_cell $cell $to
         dict set swaps $db_name [list $from $to]
-        dict incr made $name
+        dict set made $name 1
     }
-    puts $report "$corner hold round $round: $missing register inputs within 3 ps, or 15 ps from an input, or macro inputs within 12 ps, [dict size $chosen] cells made slower"
+    puts $report "$corner hold round $round: $missing register inputs within 3 ps or macro inputs within 12 ps, [dict size $chosen] cells made slower"
     if {![dict size $chosen]} break
+}
+# A register input still below zero with no cell left to slow: the buffer that drives its clock
+# pin is made a flavour faster, and kept so only if no hold slack at this corner ends lower than
+# before. Run 08c's last miss at FF (-0.67 ps, wr_cell[163] to u_write.spare[170], both cells before
+# it RVT hold buffers) went to +0.55 ps this way (runs/08). Setup at SS is repaired after this
+# session (flow/eco_setup.tcl).
+proc faster {cell} {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF.*)_(R|L)$} $master -> name now]} { return "" }
+    set to [expr {$now eq "R" ? "${name}_L" : "${name}_SL"}]
+    if {[dict exists $::barred $to] || [get_lib_cells -quiet */$to] eq ""} { return "" }
+    return $to
+}
+foreach endpoint $endpoints {
+    set hold [get_property $endpoint slack_min]
+    if {$hold eq "" || $hold >= 0.0} continue
+    set clock_pin [get_pins -quiet -of_objects [$endpoint instance] -filter "direction == input && is_clock"]
+    if {[llength $clock_pin] != 1} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [$driver instance]
+    set to [faster $buffer]
+    if {$to eq ""} continue
+    set worst [sta::worst_slack -min]
+    set from [get_property $buffer ref_name]
+    replace_cell $buffer $to
+    set now [sta::worst_slack -min]
+    if {[get_property $endpoint slack_min] > $hold && $now >= min($worst, 0.0)} {
+        set db_name [[sta::sta_to_db_inst $buffer] getName]
+        set first [expr {[dict exists $swaps $db_name] ? [lindex [dict get $swaps $db_name] 0] : $from}]
+        dict set swaps $db_name [list $first $to]
+        puts $report [format "%s: clock buffer %s made faster (%s), hold %.1f to %.1f ps" [get_full_name $endpoint] \
+            [get_full_name $buffer] $to $hold [get_property $endpoint slack_min]]
+    } else {
+        replace_cell $buffer $from
+    }
 }
 puts $report [format "%s corner alone, after its hold swaps: hold WNS %.1f ps" $corner [sta::worst_slack -min]]
 close $report
