@@ -78,3 +78,30 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
      - 8,725 cells (07b), 12,016 macros
+   * - ``08_eco_order.rst`` (08a)
+     - swap stage 429095f on run 07b's ECO routes
+     - the swap stage, fill and sign-off's slack, clocks and electrical checks
+     - +11.2, extracted
+     - 0
+     - -4.3 (FF) on the flow's timing in sign-off's order; sign-off -5.6 at FF on 4 input-port endpoints
+     - 0 gcells
+     - run 07b's routes, unchanged
+     - 8,725 cells, 12,016 macros
+   * - ``08_eco_order.rst`` (08b)
+     - ECO stage 8212470 on run 06's routed database
+     - the ECO stage, fill and sign-off's slack, clocks and electrical checks (electrical passes; hold and port skew open)
+     - +6.6, extracted
+     - 0
+     - -26.2 (FF), +5.5 (SS); sign-off -26.2 at FF on 20 endpoints
+     - 0 gcells
+     - no routing violation after the ECO's detailed route
+     - 8,738 cells (own count of standard-cell area; 73,365 cells), 12,016 macros
+   * - ``08_eco_order.rst`` (08c)
+     - ECO stage eb2df9a on run 06's routed database, release 1.2
+     - the ECO stage, GDS and the whole sign-off (SIGNOFF FAIL, 28 checks passing; failed: clocks, clock-pin slew at TT on 9 pins)
+     - +9.4, extracted
+     - 0
+     - +0.5 (FF), +5.4 (SS); sign-off's hold items pass
+     - 0 gcells
+     - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
+     - 8,737 cells, 12,016 macros

@@ -2,38 +2,38 @@
 
 Erica-PB is the replicated-write multicast packet buffer slice of a multicast router chip, one flat hard macro (`erica_pb`) on the ASAP7 kit at an 850 MHz core clock. It stores up to 224 cells of 248 bits (256 at eight banks), each written once into two rows of two data banks and read one to four times. One write port returns an 8-bit handle per cell, and four read ports each take a handle and return the cell, seven cycles later when nothing conflicts. A copy directory held in four identical register files, one per read port, maps handles to rows. A one-cycle matcher merges reads of one handle and spreads the groups over idle banks, reference counts free a cell after its last read, and every row carries eight interleaved parity bits with a retry from the other copy. Counters and the parity injection control sit on the chip's 16-bit register ring.
 
-![Layout of erica_pb, release 1.1 (run 07b)](doc/images/routed.png)
+![Layout of erica_pb, release 1.2 (run 08c)](doc/images/routed.png)
 
-The routed block of release 1.1 (run 07b, `runs/07_eco.rst`), drawn by `scripts/block_picture.sh` without wiring: the directory copies on the west edge, bank column A (banks 0 to 3), the spine, bank column B (banks 4 to 6) and the east response zone, with the standard-cell density shaded.
+The routed block of release 1.2 (run 08c, `runs/08_eco_order.rst`), drawn by `scripts/block_picture.sh` without wiring: the directory copies on the west edge, bank column A (banks 0 to 3), the spine, bank column B (banks 4 to 6) and the east response zone, with the standard-cell density shaded.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the database of run 07b (`runs/07_eco.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage's edits, a new detailed route of the whole block and threshold swaps (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_apply.tcl` of commit 523e6bb, with the differences that the record lists). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode), and they replace release 1.0's (run 06). Like run 06, run 07b was built stage by stage in a copy of the checkout, not by one `make signoff` from a clean checkout, and no `signoff run --release` was made on it. **The block is not signed off.** Its full sign-off run (`signoff run --record`) gave SIGNOFF OPEN with 26 checks passing (among them DRC, LVS, routing, equivalence, gate-level simulation, IR drop, power, mutants and rebuilt): setup passes at every corner, and hold on input ports, slew and capacitance on 20 and 2 pins, and three port registers' clock skew are open as `signoff/pending` lists them.
+Release 1.2 is the database of run 08c (`runs/08_eco_order.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage of commit eb2df9a, that is its edits (`flow/eco_edit.tcl`), a new detailed route of the whole block (`flow/eco_route.tcl`) and threshold swaps (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), then fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.1's (run 07b). Like runs 06 and 07b, run 08c was built stage by stage in a copy of the checkout, not by one `make signoff` from a clean checkout, and no `signoff run --release` was made on it. **The block is not signed off.** Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave SIGNOFF FAIL with 28 checks passing, among them slack (setup and hold at every corner in both modes), electrical, DRC, LVS, routing, equivalence, gate-level simulation, IR drop, power, mutants and rebuilt. The one failing check is clocks: 9 register clock pins are over the 60 ps clock-pin slew limit at TT, the worst (129.5 ps) at `u_check.g_port[0].stored_cell[232]`, one of the 9 late port registers of `u_check.g_port[0]` that the ECO moved behind one new clock buffer (the other 8 pins were not read from the report); port skew passes. That item was added to `signoff/pending` after the run, so a run now reads it as open.
 
 ## Targets and results
 
-Figures are from run 07b, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
+Figures are from run 08c, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS +10.5 ps (run 06: -105.6 ps); sign-off's setup items pass in both modes at every corner | run 07b |
-| Hold | SS, TT and FF, 8 ps uncertainty | +15.7 ps at SS and +1.4 ps at FF on the flow's timing; sign-off reads -9.8 ps at FF on 10 input-port paths (`rd1_req_valid` to `g_read[1].u_port.spare[1]`) and -2.6 ps at TT on one | run 07b |
-| Slew and capacitance | 320 ps, Liberty capacitance | 20 pins over 320 ps (worst 440 ps) and 2 outputs over their capacitance limit (worst 26.8 fF against 23.04), on nets of buffers that the ECO's slew repair placed; run 06: 125 pins | run 07b |
+| Core clock setup | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS +9.4 ps at SS (run 06: -105.6 ps); sign-off's setup items pass in both modes at every corner | run 08c |
+| Hold | SS, TT and FF, 8 ps uncertainty | +5.4 ps at SS and +0.5 ps at FF on the flow's timing, which now reads the port budgets as sign-off does; sign-off's hold items pass in both modes at every corner (run 07b: -9.8 ps at FF on input ports) | run 08c |
+| Slew and capacitance | 320 ps, Liberty capacitance | no pin over either limit at any corner (sign-off `electrical`); run 07b: 20 pins over the slew limit and 2 over their capacitance limit | run 08c |
 | Reads served in the cycle presented | at least 95% | 99.27% | bench `workload` |
 | Writes accepted at full rate | at least 99% | 100% | bench `workload` |
 | Read latency without contention | at most 7 cycles | 7 | bench `latency` |
 | Outline | 1.3 times taller than wide, 56% starting utilization, die at most 35,549 um2 | core 163.242 x 212.220 um, die 165.402 x 214.920 um (35,548.2 um2), fixed at RTL freeze; 56.3% with the waiting register | run 06 |
-| Placed instances | about 46,000 (estimate) | 73,218 standard cells without taps and fill (4,975 hold buffers, 810 clock tree cells), and 11 macros | run 07b |
-| Pin edges and order | as in `doc/spec.rst` | pass on the final database (own checks); table in `doc/pin_order.csv` (run 06) | run 07b |
-| Cell list | no banned cell, SLVT at most 28% | none banned, SLVT 13.9% (own checks) | run 07b |
-| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation; sign-off's DRC (on 75 of the die's 374 windows, which its run draws) and LVS pass | run 07b |
-| IR drop | 3% per rail | passes (sign-off `ir`, static, fed at the M9 pins) | run 07b |
-| Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 07b |
-| Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 07b |
-| Clock tree | targets in `doc/spec.rst` | insertion delay 689.7 ps at SS and 406.0 ps at FF (targets 500 and 250); macro lead 53.5 ps at FF (45 to 80); macro input hold 5.3 ps at FF (at least 10) | run 07b |
-| Port registers' clock skew | 5% of the period (58.8 ps) from the mean | 3 of 1,628 over at SS, worst 68.1 ps (`u_check.g_port[0].stored_cell[232]`); TT passes (run 06: one over, 85.1 ps at SS and 59.9 at TT) | run 07b |
-| Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 07b |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passing: slack (hold on input ports), electrical and clocks are open in `signoff/pending`; every other check passes, among them DRC, LVS, equivalence, gate-level simulation, IR drop, power, crossings, coverage, mutants and rebuilt | run 07b |
+| Placed instances | about 46,000 (estimate) | 73,350 standard cells without taps and fill (4,988 hold buffers, 811 clock tree cells), and 11 macros | run 08c |
+| Pin edges and order | as in `doc/spec.rst` | pass on the final database (own checks); table in `doc/pin_order.csv` | run 08c |
+| Cell list | no banned cell, SLVT at most 28% | none banned, SLVT 13.9% (own checks) | run 08c |
+| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation; sign-off's DRC (on 75 of the die's 374 windows, which its run draws), routing and LVS pass | run 08c |
+| IR drop | 3% per rail | passes (sign-off `ir`, static, fed at the M9 pins) | run 08c |
+| Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 08c |
+| Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 08c |
+| Clock tree | targets in `doc/spec.rst` | insertion delay 689.0 ps at SS and 405.7 ps at FF (targets 500 and 250); macro lead 53.4 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10; run 07b: 5.3 ps) | run 08c |
+| Port registers' clock skew | 5% of the period (58.8 ps) from the mean | port skew passes at every corner (sign-off `clocks`; worst 43.9 ps at SS by the SDC helper's measure; run 07b: 3 over at SS, worst 68.1 ps); clock-pin slew at TT fails on 9 pins, worst 129.5 ps against 60 behind the ECO's new port clock buffer | run 08c |
+| Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 08c |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passing: only clocks fails (clock-pin slew on 9 pins at TT, in `signoff/pending` since); slack, electrical, DRC, LVS, equivalence, gate-level simulation, IR drop, power, crossings, coverage, mutants and rebuilt pass | run 08c |
 
 ## What is closed and what is open
 
@@ -42,16 +42,14 @@ Closed:
 - RTL at full size with `NUM_BANKS` = 7, frozen at f6719dd and changed once since, at 94aab6b, with run 05's setup report as the reason. The change was reviewed (R26) and the bench gained runs for it.
 - Testbench of twelve runs written from the specification, with a transaction-level reference model. Bench, coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20 in control logic) pass in CI.
 - Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, and a router that stops on its own.
-- The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_apply.tcl`): setup at SS went from -105.6 ps to +10.5 ps (run 07b), and hold on input ports from 10 endpoints at -9.8 ps to 2 at -4.4 ps with the margin of `flow/eco_hold.tcl` (run 07d, sign-off's slack check only).
-- Hand-off views in `release/`, checked against the block (own checks), and the pin table (`doc/pin_order.csv`).
+- The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). On run 08c it took setup at SS from -105.6 ps to +9.4 ps, closed hold at every corner, slew and capacitance, the port registers' clock skew and the macro input hold margin.
+- Hand-off views in `release/` (release 1.2), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 08c; the hand-off checks were seen to fail on their bad inputs on run 08c.
 
-Open (each in `signoff/pending`):
-- Hold on input-port paths at FF (run 07b: -9.8 ps on 10 endpoints, and -2.6 ps at TT; run 07d: -4.4 ps on 2 endpoints at FF), which sign-off reads up to 14.6 ps worse than the flow's timing: its session takes another reference register for the input budgets.
-- Slew on 20 pins and capacitance on 2, on nets of buffers that the ECO's slew repair placed without parasitics for their new wires.
-- Three port registers' clock skew at SS (worst 68.1 ps against 58.8).
-- The clock tree targets: insertion delay and the macro input hold margin.
-- No run has gone from a clean checkout through the ECO stage by one `make signoff`.
-- The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses.
+Open:
+- Clock-pin slew at TT on 9 register clock pins, the worst (129.5 ps against 60) on one of the 9 port registers of `u_check.g_port[0]` that the ECO moved behind one new clock buffer (`signoff/pending`, `erica_pb:clocks`). The buffer sits at its upstream net's driver and drives them over one long wire; a repeater at the registers, fed from a buffer at the driver, is the next step.
+- The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 689.0 ps at SS and 405.7 ps at FF against 500 and 250.
+- No run has gone from a clean checkout through the ECO stage by one `make signoff`; run 08c was built stage by stage from run 06's routed database. The placement estimates that `flow/cts.tcl` and `flow/route.tcl` now make before they read the SDC have not been run.
+- The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses (`signoff/pending`).
 
 ## Using the repository
 
@@ -78,5 +76,5 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, models |
 | `runs/` | the run table and records, and `signoff.csv`, the figures that sign-off's record check holds the design to |
-| `release/` | the views of release 1.1 |
+| `release/` | the views of release 1.2 |
 | `tests/cases/` | inputs that the project's checks are seen to fail on |
