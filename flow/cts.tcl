@@ -312,11 +312,12 @@ puts $report [format "macro lead (ps): %.1f fast, %.1f slow" [macro_lead min] [m
 close $report
 
 # TIMING REPAIR
-# The estimates come before the SDC, whose at_mean_arrival picks the reference register for the
-# port budgets from the arrivals when it is read (runs/08)
-estimate_parasitics -placement
+# The SDC is read before the estimates, as in run 06, whose routed database the release is built
+# on. The ECO sessions, which set the final timing, read the parasitics first, as sign-off does
+# (runs/08, runs/09).
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 repair_design

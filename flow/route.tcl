@@ -7,13 +7,11 @@ set_thread_count $::env(NUM_CORES)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-# Placement estimates come before the SDC, whose at_mean_arrival picks the reference register
-# for the port budgets from the arrivals when it is read (runs/08)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] wire_rc.tcl]
-estimate_parasitics -placement
+# The SDC is read here, as in run 06, whose routed database the release is built on; the ECO
+# sessions read the parasitics first, as sign-off does (runs/08, runs/09).
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set list_file [open $::env(DONT_USE_LIST)]
 set dont_use [read $list_file]
