@@ -177,9 +177,14 @@ dict for {clock pins} $port_clock_pins {
         $clock [llength $pins] $mean_text $worst_early $worst_late $port_limit [expr {$port_limit - $port_margin}]]
 }
 set buffer_delay 30.0
+# The buffer at the registers (see below) adds its own delay
+set leaf_delay 20.0
 # Half of 28.3 ohm/um times 0.210 fF/um, in ps per um squared
 set wire_ps_per_um2 0.00297
 set port_cell BUFx12f_ASAP7_75t_L
+set leaf_cell BUFx8_ASAP7_75t_L
+# Registers within this distance (um, in x plus y) of a cluster's first register share its buffer
+set leaf_radius 20.0
 # The choices are all made before the first edit. A register on a clock net with other loads is
 # taken off it alone; the others stay on the net as it was.
 set moves {}
@@ -210,7 +215,7 @@ dict for {clock pins} $port_clock_pins {
             lassign [location_of $source] sx sy
             lassign [location_of $pin] px py
             set length [expr {abs($sx - $px) + abs($sy - $py)}]
-            set estimate [expr {[get_property $input arrival_max_rise] + $buffer_delay + $wire_ps_per_um2 * $length * $length}]
+            set estimate [expr {[get_property $input arrival_max_rise] + $buffer_delay + $leaf_delay + $wire_ps_per_um2 * $length * $length}]
             if {abs($estimate - $target) < $best_error} {
                 set best $net
                 set best_error [expr {abs($estimate - $target)}]
@@ -229,7 +234,30 @@ dict for {clock pins} $port_clock_pins {
 # own at the register: 9 buffers and their wires on one net (62 fF) made the leaf buffer after it
 # 84 ps slow and the registers left on that leaf 60 ps late (hold -41.3 ps at FF); one buffer for
 # each pair of old and upstream net, at the registers, still read -20.1 ps on placement
-# estimates (runs/08).
+# estimates (runs/08). That buffer then drives a second one at each cluster of its registers,
+# which drives them over short wires: run 08c hung 9 registers straight on the buffer at the
+# driver, and the long wire gave them 129.5 ps of clock slew at TT, against 60 (runs/09).
+proc clusters_of {pins radius} {
+    set clusters {}
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $pins] {
+        lassign [location_of $pin] x y
+        set found -1
+        set index 0
+        foreach cluster $clusters {
+            lassign [lindex $cluster 0] sx sy
+            if {abs($sx - $x) + abs($sy - $y) <= $radius} { set found $index; break }
+            incr index
+        }
+        if {$found < 0} {
+            lappend clusters [list [list $x $y] [list $pin]]
+        } else {
+            set cluster [lindex $clusters $found]
+            lset clusters $found 1 [concat [lindex $cluster 1] [list $pin]]
+        }
+    }
+    return [lmap cluster $clusters { lindex $cluster 1 }]
+}
+set leaf_buffers {}
 set groups [dict create]
 foreach move $moves {
     dict lappend groups [get_full_name [lindex $move 1]] $move
@@ -249,6 +277,22 @@ dict for {key group} $groups {
     if {[get_full_name $feeding] ne [get_full_name $best]} {
         disconnect_pin $feeding $buffer_input
         connect_pin $best $buffer_input
+    }
+    foreach cluster [clusters_of $pins $leaf_radius] {
+        set xs [lmap pin $cluster { lindex [location_of $pin] 0 }]
+        set ys [lmap pin $cluster { lindex [location_of $pin] 1 }]
+        set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        insert_buffer -buffer_cell $leaf_cell -load_pins $cluster -location $centre -buffer_name clk_port_leaf \
+            -net_name clk_port_leaf_net
+        set leaf [[get_pins -of_objects [get_nets -of_objects [lindex $cluster 0]] -filter "direction == output"] instance]
+        set leaf_input_net [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+        if {[get_full_name $leaf_input_net] ne [get_full_name $new_net]} {
+            error "leaf buffer [get_full_name $leaf] is fed from [get_full_name $leaf_input_net], not from [get_full_name $new_net]"
+        }
+        lassign [location_of $source] sx sy
+        note [format "  %s at (%.1f, %.1f) um drives %d registers, %.1f um from %s" [get_full_name $leaf] {*}$centre \
+            [llength $cluster] [expr {abs([lindex $centre 0] - $sx) + abs([lindex $centre 1] - $sy)}] [get_full_name $buffer]]
+        lappend leaf_buffers [get_full_name $leaf]
     }
     foreach move $group {
         lassign $move pin best late estimate shared
@@ -275,7 +319,7 @@ dict for {key group} $groups {
         }
     }
 }
-note "port registers moved: $rehung, with [dict size $groups] new clock buffers"
+note "port registers moved: $rehung, with [dict size $groups] new clock buffers at upstream drivers and [llength $leaf_buffers] at the registers"
 
 # SLEW, CAPACITANCE, SETUP AND HOLD
 repair_design -slew_margin 10 -cap_margin 5
@@ -340,6 +384,21 @@ set changed [place_changed $second]
 global_route -end_incremental
 note "second slew repair: cells new, resized or moved: [llength $changed], removed: [count_removed $second]"
 report_corners "on placement estimates, after the second slew repair"
+# The moved registers once more, on placement estimates: clock arrival against the mean (sign-off's
+# measure) and clock-pin slew at the slow corner, which bounds the TT slew that sign-off limits
+note "moved port registers on placement estimates, at the end:"
+set moved_pins [dict create]
+foreach move $moves { dict set moved_pins [get_full_name [lindex $move 0]] 1 }
+dict for {clock pins} $port_clock_pins {
+    lassign [::clock_arrival::measure $clock] name all means
+    dict for {pin corners} $all {
+        set pin_name [get_full_name $pin]
+        if {![dict exists $moved_pins $pin_name]} continue
+        set text [join [lmap {corner time} $corners { format "%s %+.1f ps" $corner [expr {1e12 * ($time - [dict get $means $corner])}] }] ", "]
+        set slew [expr {max([get_property [get_pins $pin_name] slew_max_rise], [get_property [get_pins $pin_name] slew_max_fall])}]
+        note [format "  %s: %s from the mean; clock slew %.1f ps" $pin_name $text $slew]
+    }
+}
 note "slew and capacitance on placement estimates, at the end:"
 report_check_types -max_slew -max_capacitance -violators >> $report_file
 write_db $results/5_3_eco_edit.odb
