@@ -2,38 +2,40 @@
 
 Erica-PB is the replicated-write multicast packet buffer slice of a multicast router chip, one flat hard macro (`erica_pb`) on the ASAP7 kit at an 850 MHz core clock. It stores up to 224 cells of 248 bits (256 at eight banks), each written once into two rows of two data banks and read one to four times. One write port returns an 8-bit handle per cell, and four read ports each take a handle and return the cell, seven cycles later when nothing conflicts. A copy directory held in four identical register files, one per read port, maps handles to rows. A one-cycle matcher merges reads of one handle and spreads the groups over idle banks, reference counts free a cell after its last read, and every row carries eight interleaved parity bits with a retry from the other copy. Counters and the parity injection control sit on the chip's 16-bit register ring.
 
-![Layout of erica_pb, release 1.2 (run 08c)](doc/images/routed.png)
+![Layout of erica_pb, release 1.3 (run 09a)](doc/images/routed.png)
 
-The routed block of release 1.2 (run 08c, `runs/08_eco_order.rst`), drawn by `scripts/block_picture.sh` without wiring: the directory copies on the west edge, bank column A (banks 0 to 3), the spine, bank column B (banks 4 to 6) and the east response zone, with the standard-cell density shaded.
+The routed block of release 1.3 (run 09a, `runs/09_clock_leaf.rst`), drawn by `scripts/block_picture.sh` without wiring: the directory copies on the west edge, bank column A (banks 0 to 3), the spine, bank column B (banks 4 to 6) and the east response zone, with the standard-cell density shaded.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the database of run 08c (`runs/08_eco_order.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage of commit eb2df9a, that is its edits (`flow/eco_edit.tcl`), a new detailed route of the whole block (`flow/eco_route.tcl`) and threshold swaps (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), then fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.1's (run 07b). Like runs 06 and 07b, run 08c was built stage by stage in a copy of the checkout, not by one `make signoff` from a clean checkout, and no `signoff run --release` was made on it. **The block is not signed off.** Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave SIGNOFF FAIL with 28 checks passing, among them slack (setup and hold at every corner in both modes), electrical, DRC, LVS, routing, equivalence, gate-level simulation, IR drop, power, mutants and rebuilt. The one failing check is clocks: 9 register clock pins are over the 60 ps clock-pin slew limit at TT, the worst (129.5 ps) at `u_check.g_port[0].stored_cell[232]`, one of the 9 late port registers of `u_check.g_port[0]` that the ECO moved behind one new clock buffer (the other 8 pins were not read from the report); port skew passes. That item was added to `signoff/pending` after the run, so a run now reads it as open.
+Release 1.3 is the database of run 09a (`runs/09_clock_leaf.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage of commit 6e585bd, that is its edits (`flow/eco_edit.tcl`), a new detailed route of the whole block (`flow/eco_route.tcl`) and threshold swaps (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), then fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.2's (run 08c). Run 09a was built stage by stage in a copy of the checkout, with the scripts and thread counts that make uses. Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave **SIGNOFF PASS** with 29 checks passing and 5 not applicable (frozen, antenna, levels, faults, record). The ECO's port-register clock buffers now drive a second buffer at each cluster of their registers, which took the worst clock-pin slew at TT from 129.5 ps (release 1.2) to 44.3 ps. No `signoff run --release` was made.
+
+A rebuild by make in a clean clone of the repository (run 09b, `runs/09_clock_leaf.rst`) reproduced run 06's placed, clock-tree and routed databases file for file (`3_place.odb`, `4_cts.odb` and `5_2_route.odb` have the checksums of run 06's). Its ECO stage, views and sign-off were still running when this release was committed, so release 1.3 is not yet shown to rebuild from a clean checkout to SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run 08c, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
+Figures are from run 09a, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock setup | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS +9.4 ps at SS (run 06: -105.6 ps); sign-off's setup items pass in both modes at every corner | run 08c |
-| Hold | SS, TT and FF, 8 ps uncertainty | +5.4 ps at SS and +0.5 ps at FF on the flow's timing, which now reads the port budgets as sign-off does; sign-off's hold items pass in both modes at every corner (run 07b: -9.8 ps at FF on input ports) | run 08c |
-| Slew and capacitance | 320 ps, Liberty capacitance | no pin over either limit at any corner (sign-off `electrical`); run 07b: 20 pins over the slew limit and 2 over their capacitance limit | run 08c |
+| Core clock setup | 1,176 ps at SS, 0.63 V, 100 C, 5% OCV, 28 ps uncertainty | WNS +13.0 ps at SS (run 06: -105.6 ps); sign-off's setup items pass in both modes at every corner | run 09a |
+| Hold | SS, TT and FF, 8 ps uncertainty | sign-off: +10.2 ps at SS, +13.0 ps at TT and +1.4 ps at FF; the flow's final report read +9.9 ps at SS and +2.2 ps at FF; every hold item passes in both modes | run 09a |
+| Slew and capacitance | 320 ps, Liberty capacitance | no pin over either limit at any corner (sign-off `electrical`) | run 09a |
 | Reads served in the cycle presented | at least 95% | 99.27% | bench `workload` |
 | Writes accepted at full rate | at least 99% | 100% | bench `workload` |
 | Read latency without contention | at most 7 cycles | 7 | bench `latency` |
 | Outline | 1.3 times taller than wide, 56% starting utilization, die at most 35,549 um2 | core 163.242 x 212.220 um, die 165.402 x 214.920 um (35,548.2 um2), fixed at RTL freeze; 56.3% with the waiting register | run 06 |
-| Placed instances | about 46,000 (estimate) | 73,350 standard cells without taps and fill (4,988 hold buffers, 811 clock tree cells), and 11 macros | run 08c |
-| Pin edges and order | as in `doc/spec.rst` | pass on the final database (own checks); table in `doc/pin_order.csv` | run 08c |
-| Cell list | no banned cell, SLVT at most 28% | none banned, SLVT 13.9% (own checks) | run 08c |
-| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation; sign-off's DRC (on 75 of the die's 374 windows, which its run draws), routing and LVS pass | run 08c |
-| IR drop | 3% per rail | passes (sign-off `ir`, static, fed at the M9 pins) | run 08c |
-| Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 08c |
-| Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 08c |
-| Clock tree | targets in `doc/spec.rst` | insertion delay 689.0 ps at SS and 405.7 ps at FF (targets 500 and 250); macro lead 53.4 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10; run 07b: 5.3 ps) | run 08c |
-| Port registers' clock skew | 5% of the period (58.8 ps) from the mean | port skew passes at every corner (sign-off `clocks`; worst 43.9 ps at SS by the SDC helper's measure; run 07b: 3 over at SS, worst 68.1 ps); clock-pin slew at TT fails on 9 pins, worst 129.5 ps against 60 behind the ECO's new port clock buffer | run 08c |
-| Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 08c |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks passing: only clocks fails (clock-pin slew on 9 pins at TT, in `signoff/pending` since); slack, electrical, DRC, LVS, equivalence, gate-level simulation, IR drop, power, crossings, coverage, mutants and rebuilt pass | run 08c |
+| Placed instances | about 46,000 (estimate) | 73,356 standard cells without taps and fill (4,988 hold buffers, 817 clock tree cells), and 11 macros | run 09a |
+| Pin edges and order | as in `doc/spec.rst` | pass on the final database (own checks); table in `doc/pin_order.csv` | run 09a |
+| Cell list | no banned cell, SLVT at most 28% | none banned, SLVT 13.9% (own checks) | run 09a |
+| Layers and routing | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, none on M8 or M9; the ECO's detailed route ends with no violation; sign-off's DRC (on 75 of the die's 374 windows, which its run draws), routing and LVS pass | run 09a |
+| IR drop | 3% per rail | 1.93% on VDD, 1.20% on VSS (sign-off `ir`, static, fed at the M9 pins) | run 09a |
+| Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 09a |
+| Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 09a |
+| Clock tree | targets in `doc/spec.rst` | insertion delay 688.8 ps at SS and 405.6 ps at FF (targets 500 and 250, missed); macro lead 53.2 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10) | run 09a |
+| Port registers' clock skew and clock-pin slew | 5% of the period (58.8 ps) from the mean; 60 ps at a register clock pin at TT | worst port register 43.7 ps from the mean at SS, 34.4 ps at TT, 29.8 ps at FF; worst clock-pin slew 44.3 ps at TT (release 1.2: 129.5 ps) (sign-off `clocks`) | run 09a |
+| Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 09a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`) | run 09a |
 
 ## What is closed and what is open
 
@@ -42,13 +44,14 @@ Closed:
 - RTL at full size with `NUM_BANKS` = 7, frozen at f6719dd and changed once since, at 94aab6b, with run 05's setup report as the reason. The change was reviewed (R26) and the bench gained runs for it.
 - Testbench of twelve runs written from the specification, with a transaction-level reference model. Bench, coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20 in control logic) pass in CI.
 - Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, and a router that stops on its own.
-- The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). On run 08c it took setup at SS from -105.6 ps to +9.4 ps, closed hold at every corner, slew and capacitance, the port registers' clock skew and the macro input hold margin.
-- Hand-off views in `release/` (release 1.2), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 08c; the hand-off checks were seen to fail on their bad inputs on run 08c.
+- The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). A moved port register hangs on a buffer at its cluster, fed from a buffer at the upstream net's driver (`runs/09_clock_leaf.rst`). On run 09a it took setup at SS from -105.6 ps to +13.0 ps and closed hold at every corner, slew and capacitance, the port registers' clock skew and clock-pin slew, and the macro input hold margin.
+- Sign-off of release 1.3 (run 09a): SIGNOFF PASS with the own checks passing.
+- Hand-off views in `release/` (release 1.3), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 09a; the hand-off checks were seen to fail on their bad inputs on run 09a.
 
 Open:
-- Clock-pin slew at TT on 9 register clock pins, the worst (129.5 ps against 60) on one of the 9 port registers of `u_check.g_port[0]` that the ECO moved behind one new clock buffer (`signoff/pending`, `erica_pb:clocks`). The buffer sits at its upstream net's driver and drives them over one long wire; a repeater at the registers, fed from a buffer at the driver, is the next step.
-- The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 689.0 ps at SS and 405.7 ps at FF against 500 and 250.
-- No run has gone from a clean checkout through the ECO stage by one `make signoff`; run 08c was built stage by stage from run 06's routed database. The placement estimates that `flow/cts.tcl` and `flow/route.tcl` now make before they read the SDC have not been run.
+- The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250.
+- No `make signoff` from a clean checkout has yet run to its end. Run 09b, a clean clone built by make (`make cts`, `make route ROUTE_MISSED_TIMING=1`, then `make signoff ROUTE_MISSED_TIMING=1` on the release commit), reproduced run 06's databases through detailed routing and was running its ECO stage at this commit.
+- Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
 - The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses (`signoff/pending`).
 
 ## Using the repository
@@ -59,7 +62,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 |---|---|
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the project's checks on good and bad inputs, synthesis and the flow through global placement, `signoff --early` on the placed design, and the floorplan check |
 | `make place` | synthesis, floorplan, pins, power grid, scan and global placement, each stage redone when its inputs change |
-| `make signoff` | the flow to GDS with the ECO stage, the hand-off views, the whole sign-off and the project's own checks on the final netlist and layout (`ECO_REROUTE=0` makes threshold swaps only, `ECO=0` no ECO; `ROUTE_MISSED_TIMING=1` routes and measures a design that misses timing) |
+| `make signoff` | the flow to GDS with the ECO stage, the hand-off views, the whole sign-off and the project's own checks on the final netlist and layout (`ECO_REROUTE=0` makes threshold swaps only, `ECO=0` no ECO; `ROUTE_MISSED_TIMING=1` routes a design whose global routes miss the routing stage's setup gate of -25 ps). Release 1.3 needs `make signoff ROUTE_MISSED_TIMING=1`: its global routes read setup -101.8 ps at SS, and the ECO stage closes it |
 | `make model` | the Murphi models (outside CI) |
 | `make views` | the LEF, Liberty at SS and FF, SPEF and standalone SDCs in `build/views` |
 | `make handoff-docs FIGURES_RUN=...` | the pin table and the figure tables in `doc/` from the final database |
@@ -76,5 +79,5 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, models |
 | `runs/` | the run table and records, and `signoff.csv`, the figures that sign-off's record check holds the design to |
-| `release/` | the views of release 1.2 |
+| `release/` | the views of release 1.3 |
 | `tests/cases/` | inputs that the project's checks are seen to fail on |
