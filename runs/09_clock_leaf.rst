@@ -63,7 +63,32 @@ A clean clone of commit 5db1aee (``git clone``, ``build/`` a link to an empty fo
 
 The result of that last step was not in when this record was committed.
 
+Clock tree insertion delay: a third attempt
+-------------------------------------------
+
+The targets of ``doc/spec.rst`` (Clock tree targets) are 500 ps at SS and 250 ps at FF; run 09a has 688.8 and 405.6 ps. Two attempts are in ``runs/06_match_loop_closure.rst``: the gates built at x4 (groups balanced at 666 to 691 ps on the tree stage's estimates, about 55 ps earlier, stopped before its timing repair) and one tree through the gates (stopped on the macro branch). Neither went into the flow.
+
+On run 06's placed database, the large clock gates sit far from the registers that they gate, near their enable logic: ``u_check.g_port[0].u_cell_gate`` at (122, 64) um, its 248 registers centred at (154, 172); the four ``u_crossbar`` row gates at about (108, 63), their 256 registers each centred 25 to 90 um north-east. Their enables keep 355 to 996 ps of setup slack on placement estimates. The third attempt moved every gate with 100 registers or more and at least 300 ps of enable slack to the centre of its registers (9 gates; the ``u_write`` head and spare gates, with 215 to 228 ps, lost it all when moved in a first try and stayed), legalised, and ran ``flow/cts.tcl`` on it up to its tree report, at 4 threads (scripts under ``/var/cache/erica_pb/ctsx``, not committed). The enables kept 181 to 883 ps. The groups' mean arrivals at SS before the balance, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - run 06's tree
+     - gates at their registers
+   * - zone groups (spine, west, east)
+     - 372 to 432 ps
+     - 389 to 493 ps
+   * - latest gated groups (gates 7, 1, 11)
+     - 626, 541, 570 ps
+     - 635, 632, 600 ps
+   * - all groups after the balance and the macro lead
+     - about 730 ps, macro lead 78.8 ps at FF
+     - 851 to 876 ps, macro lead 134.6 ps at FF (target 45 to 80)
+
+The latest gated group came no earlier: what the gate's own tree saved, the longer run from the root at the south edge to the gate cost again, through the trunk's repeaters every 40 um. Every group then balanced about 130 ps later than run 06's, and the macro lead went past its target. The attempt is not in the flow. Three attempts have now left the insertion delay over its targets; the best figure remains run 09a's (688.8 ps at SS, 405.6 ps at FF), and ``signoff/pending`` keeps the row with that cause: the latest groups, gated or not, are those farthest from the root, and the balance brings every group to them.
+
 What was not done
 -----------------
 
-No ``signoff run --release``. The clock tree's insertion delay targets are unchanged (688.8 ps at SS and 405.6 ps at FF against 500 and 250). The estimate of the edit stage's choice of upstream net is 21 to 51 ps early where the cluster buffer sits 50 to 106 um from the driver; the moved registers still land within the limit (the worst port register at SS is an unmoved early one), but the model is not calibrated. Hold at FF keeps 1.4 ps on sign-off's timing.
+No ``signoff run --release``. The clock tree's insertion delay targets are still missed (688.8 ps at SS and 405.6 ps at FF against 500 and 250). The estimate of the edit stage's choice of upstream net is 21 to 51 ps early where the cluster buffer sits 50 to 106 um from the driver; the moved registers still land within the limit (the worst port register at SS is an unmoved early one), but the model is not calibrated. Hold at FF keeps 1.4 ps on sign-off's timing.

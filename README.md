@@ -49,7 +49,7 @@ Closed:
 - Hand-off views in `release/` (release 1.3), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 09a; the hand-off checks were seen to fail on their bad inputs on run 09a.
 
 Open:
-- The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250.
+- The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250. Three attempts have not met them (`runs/06_match_loop_closure.rst`, `runs/09_clock_leaf.rst`); the latest groups are those farthest from the root, and the balance brings every group to them.
 - No `make signoff` from a clean checkout has yet run to its end. Run 09b, a clean clone built by make (`make cts`, `make route ROUTE_MISSED_TIMING=1`, then `make signoff ROUTE_MISSED_TIMING=1` on the release commit), reproduced run 06's databases through detailed routing and was running its ECO stage at this commit.
 - Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
 - The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses (`signoff/pending`).
