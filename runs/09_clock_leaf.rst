@@ -3,7 +3,7 @@ Port-register clock leaves, and the release rebuilt from a clean checkout
 
 Release 1.2 (run 08c) failed one sign-off item: 9 register clock pins over the 60 ps clock-pin slew limit at TT, the worst 129.5 ps at ``u_check.g_port[0].stored_cell[232]`` (``runs/08_eco_order.rst``). This record gives the moved port registers a buffer of their own at their cluster (run 09a, on run 06's routed database, as runs 08b and 08c were), and then rebuilds the release from a clean clone of the repository by make (run 09b).
 
-Run 09a was built stage by stage in a copy of the checkout under ``/var/cache``, from the committed scripts, with the thread counts that make uses (8 for every stage after the tree, 4 for the views). Run 09b was built by make in a clean clone whose ``build/`` started empty.
+Run 09a was built stage by stage in a copy of the checkout under ``/var/cache``, from the committed scripts, with the thread counts that make uses (8 for every stage after the tree, 4 for the views). Run 09b was built by make in a clean clone whose ``build/`` started empty, up to detailed routing. Run 09c is one ``make signoff`` in another clean clone, from synthesis to the own checks.
 
 The cause and the change
 ------------------------
@@ -61,7 +61,33 @@ A clean clone of commit 5db1aee (``git clone``, ``build/`` a link to an empty fo
 - ``make route`` stopped at the routing stage's gate: ``Error: route.tcl, 251 timing is not near closure at global route (setup -101.8 ps, hold 9.8 ps)``, as run 06 had read. Run 06 was routed with ``ROUTE_MISSED_TIMING=1``, and so is the release: ``make route ROUTE_MISSED_TIMING=1`` then gave a ``5_2_route.odb`` with the MD5 checksum of run 06's (0 violations after 10 iterations: 32,807, 9,946, 8,822, 565, 81, 10, 9, 2, 2, 0, as in run 06). The global routes' database (``5_1_grt.odb``) differs from run 06's file in its bytes, but a dump of every instance (master, location, orientation, status) and every net's route guides is the same for both.
 - The release commit was then pulled into the clone (it changes ``flow/eco_edit.tcl`` among the stage inputs, and documents, views and records otherwise) and ``make signoff ROUTE_MISSED_TIMING=1`` started there: the ECO stage, fill, report, views, the whole sign-off and the own checks.
 
-The result of that last step was not in when this record was committed.
+That run was still in its ECO route when the machine it ran on was replaced, and it ended there with no result.
+
+Run 09c: one make signoff from a clean checkout
+-----------------------------------------------
+
+A clean clone of commit 906be38 (``build/`` a link to an empty folder under ``/var/cache``, an empty ``HOME``, only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment) ran ``make signoff ROUTE_MISSED_TIMING=1`` once, from synthesis to the own checks, in 4 h 28 min with nothing else beside it after the first 35 minutes (a CI dry run). Make exited with 0.
+
+- Every database up to the ECO matched run 09a: ``5_2_route.odb`` has run 06's MD5 checksum (``ddda6860``), the edit stage moved the same 17 registers behind the same 8 buffers and ended at setup -18.2 ps at SS and hold -7.9 ps at FF on placement estimates, the ECO's detailed route took the same 8 iterations to 0 violations (33,559 at the first), and the swap stage made the same 73 swaps.
+- The final report gives run 09a's figures: setup +13.0 ps at SS, hold +9.9 ps at SS and +2.2 ps at FF, macro input hold 12.1 ps at FF, insertion delay 688.8 ps at SS and 405.6 ps at FF, 73,356 standard cells with 4,988 hold buffers and 817 clock tree cells.
+- The views that make wrote (LEF, Liberty at SS and FF, the two standalone SDCs) are byte for byte those in ``release/``.
+
+Its sign-off run (``signoff run signoff/erica_pb.toml``, started by make):
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 1017 s
+    PASS  gatesim      24 of 24 items passed, 1255 s
+    PASS  drc          3 of 3 items passed, 1270 s
+    PASS  clocks       16 of 16 items passed, 1552 s
+    PASS  routing      6 of 6 items passed, 1920 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... cell_area_um2=8737.8 wire_length_um=9.8412e+05 power_mw=108.9 period_ns=1.176 setup_slack_ns=0.013039 hold_slack_ns=0.001436 ...
+    SIGNOFF PASS erica_pb: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The record check held the run to ``runs/signoff.csv`` (run 09a's figures) and passed on all 19 items; setup (+13.0 ps at SS) and hold (+1.4 ps at FF) equal run 09a's to the last digit reported (0.013039 and 0.001436 ns). The lock check found no locked limits beside the clone and was not applicable there; in the project's working checkout, ``signoff run signoff/erica_pb.toml --only lock`` passes (2 of 2 items). The own checks then passed: ``XCHECK PASS``, ``SCAN PASS`` (chains of 1,207 or 1,208 flops and 171), ``check_cell_list: PASS``, ``check_floorplan: PASS`` on the routed layout, ``check_abstract: PASS``, and the hand-off checks caught their three bad inputs. Make printed ``OWN CHECKS PASS``.
+
+This is the sign-off of release 1.3 from a clean checkout.
 
 Clock tree insertion delay: a third attempt
 -------------------------------------------

@@ -114,3 +114,12 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
      - 8,738 cells, 12,016 macros
+   * - ``09_clock_leaf.rst`` (09c)
+     - 906be38, one ``make signoff ROUTE_MISSED_TIMING=1`` in a clean clone
+     - synthesis to GDS, the whole sign-off (SIGNOFF PASS, 29 checks passing) and the own checks (pass)
+     - +13.0, extracted
+     - 0
+     - +1.4 (FF, sign-off), +9.9 (SS); every hold item passes
+     - 0 gcells
+     - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
+     - 8,738 cells, 12,016 macros

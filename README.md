@@ -10,7 +10,7 @@ The routed block of release 1.3 (run 09a, `runs/09_clock_leaf.rst`), drawn by `s
 
 Release 1.3 is the database of run 09a (`runs/09_clock_leaf.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage of commit 6e585bd, that is its edits (`flow/eco_edit.tcl`), a new detailed route of the whole block (`flow/eco_route.tcl`) and threshold swaps (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), then fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.2's (run 08c). Run 09a was built stage by stage in a copy of the checkout, with the scripts and thread counts that make uses. Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave **SIGNOFF PASS** with 29 checks passing and 5 not applicable (frozen, antenna, levels, faults, record). The ECO's port-register clock buffers now drive a second buffer at each cluster of their registers, which took the worst clock-pin slew at TT from 129.5 ps (release 1.2) to 44.3 ps. No `signoff run --release` was made.
 
-A rebuild by make in a clean clone of the repository (run 09b, `runs/09_clock_leaf.rst`) reproduced run 06's placed, clock-tree and routed databases file for file (`3_place.odb`, `4_cts.odb` and `5_2_route.odb` have the checksums of run 06's). Its ECO stage, views and sign-off were still running when this release was committed, so release 1.3 is not yet shown to rebuild from a clean checkout to SIGNOFF PASS.
+Release 1.3 is signed off from a clean checkout. One `make signoff ROUTE_MISSED_TIMING=1` in a clean clone of commit 906be38, with an empty `build/` and an empty `HOME` (run 09c, `runs/09_clock_leaf.rst`), rebuilt run 09a from synthesis to GDS in 4 h 28 min: run 06's routed database to the checksum, the final report's figures of run 09a, and the views of `release/` byte for byte, then **SIGNOFF PASS** (29 checks passing, the record check holding it to `runs/signoff.csv`) and the own checks passing.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Figures are from run 09a, timed on parasitics extracted from the routed layout, 
 | Clock tree | targets in `doc/spec.rst` | insertion delay 688.8 ps at SS and 405.6 ps at FF (targets 500 and 250, missed); macro lead 53.2 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10) | run 09a |
 | Port registers' clock skew and clock-pin slew | 5% of the period (58.8 ps) from the mean; 60 ps at a register clock pin at TT | worst port register 43.7 ps from the mean at SS, 34.4 ps at TT, 29.8 ps at FF; worst clock-pin slew 44.3 ps at TT (release 1.2: 129.5 ps) (sign-off `clocks`) | run 09a |
 | Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 09a |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`) | run 09a |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`); the same from one `make signoff` in a clean checkout of 906be38, own checks passing | runs 09a and 09c |
 
 ## What is closed and what is open
 
@@ -45,12 +45,11 @@ Closed:
 - Testbench of twelve runs written from the specification, with a transaction-level reference model. Bench, coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20 in control logic) pass in CI.
 - Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, and a router that stops on its own.
 - The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). A moved port register hangs on a buffer at its cluster, fed from a buffer at the upstream net's driver (`runs/09_clock_leaf.rst`). On run 09a it took setup at SS from -105.6 ps to +13.0 ps and closed hold at every corner, slew and capacitance, the port registers' clock skew and clock-pin slew, and the macro input hold margin.
-- Sign-off of release 1.3 (run 09a): SIGNOFF PASS with the own checks passing.
+- Sign-off of release 1.3: SIGNOFF PASS with the own checks passing, on run 09a and again on run 09c, one `make signoff ROUTE_MISSED_TIMING=1` from a clean checkout of commit 906be38.
 - Hand-off views in `release/` (release 1.3), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 09a; the hand-off checks were seen to fail on their bad inputs on run 09a.
 
 Open:
 - The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250. Three attempts have not met them (`runs/06_match_loop_closure.rst`, `runs/09_clock_leaf.rst`); the latest groups are those farthest from the root, and the balance brings every group to them.
-- No `make signoff` from a clean checkout has yet run to its end. Run 09b, a clean clone built by make (`make cts`, `make route ROUTE_MISSED_TIMING=1`, then `make signoff ROUTE_MISSED_TIMING=1` on the release commit), reproduced run 06's databases through detailed routing and was running its ECO stage at this commit.
 - Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
 - The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses (`signoff/pending`).
 
