@@ -224,7 +224,7 @@ Each decision and each case was compared with the RTL (``rtl/``) and counted, wi
      - agrees
    * - Merged group split and zero count
      - readers split when the group wins a bank, a count known zero a cycle earlier needs no bank, a count cleared in the previous cycle takes part and reads nothing
-     - the same. The specification says that such a group needs no bank
+     - the same
      - ``overread``, ``excess``, ``parity``
      - agrees
    * - Failing group
@@ -303,4 +303,4 @@ Each decision and each case was compared with the RTL (``rtl/``) and counted, wi
      - ``overread`` (``waiting_stale``), where two back-to-back writes hold the read ahead for two cycles. Of 8 reads of reallocated handles, 4 enter the waiting register at the edge of the write's match and 4 wait there through it, and all are refused
      - agrees
 
-Every row agrees. Case 6 has no bench run with an over-read, and no run holds a request in the match behind a retry or brings two retries into one match. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank. The specification's sentence that a group with no count left needs no bank, and its statement that the write waits only while no handle is free or a retry needs its bank, leave out the cleared-count group and the one-cycle lag after a rejoin that the RTL and the model share.
+Every row agrees. Case 6 has no bench run with an over-read, and no run holds a request in the match behind a retry or brings two retries into one match. A group refused by a count cleared in the previous cycle took a bank 70 times in the bench and never cost another group its bank.

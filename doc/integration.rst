@@ -122,7 +122,7 @@ The abstracts leave out the following, which the chip must supply or allow for.
 Resets
 ======
 
-Both resets are asynchronous inputs, active low, and are synchronized inside the block by two flops and a third register. The flops use a synchronous reset, so the domain's clock must run during reset. Each reset must be held low for at least 30 ns. The readies go low one edge before the logic is reset and rise again only after it is released, so no port accepts a transfer while the logic behind it is in reset. The edge windows are in ``interface.rst`` (Resets). A reset of one domain leaves the other domain working.
+Both resets are asynchronous inputs, active low, and are synchronized inside the block by two flops and a third register. The flops use a synchronous reset, so the domain's clock must run during reset. Each reset must be held low for at least 30 ns. The readies go low one edge before the logic is reset and rise again only after it is released, so no port accepts a transfer while the logic behind it is in reset. The edge windows are in ``interface.rst`` (Resets). A reset of one domain leaves the other domain working. A ring reset needs ``core_clk`` running with a period of at most 5 ns, or the first frame taken after it can get the result of an earlier access instead of its own.
 
 Register ring
 =============

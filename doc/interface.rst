@@ -2,7 +2,7 @@
 Erica-PB interface
 =====================
 
-This note gives what is seen at the ports and registers of ``erica_pb``, fully enough to verify the block from. Cycle numbers count rising edges of ``core_clk``. "Cycle n" is the clock period that ends at edge n, and a transfer "in cycle n" is one whose valid and ready are both high during cycle n, so the block samples it at the end of cycle n.
+This note gives what is seen at the ports and registers of ``erica_pb``, fully enough to verify the block from. Cycle numbers count rising edges of ``core_clk``. "Cycle n" is the clock period that ends at edge n, and a transfer "in cycle n" is one whose valid and ready are both high during cycle n, so the block samples it at the end of cycle n. On the write and read ports a valid, once high, stays high with its data until the transfer.
 
 Ports
 =====
@@ -106,14 +106,14 @@ Ports
      - both
      - scan chains 0 to 6 on ``core_clk``, chain 7 on ``ring_clk``. Connected in the back end. The RTL ties ``scan_out`` low
 
-Outputs undefined while their valid is low are ``wr_resp_handle``, ``rdN_resp_cell`` and ``rdN_resp_error``.
+Outputs undefined while their valid is low are ``wr_resp_handle``, ``rdN_resp_cell``, ``rdN_resp_error`` and ``ring_out_data``.
 
 Write port
 ==========
 
-A write is accepted in cycle 0 and answered with ``wr_resp_valid`` and its handle in cycle 3, unless the write waits in the match stage. It waits while no handle is free, and in a cycle in which a parity retry in the match stage needs one of the two banks chosen for the write. ``wr_ready`` is a register output and falls when the two-entry input buffer is full. Writes are answered in the order they were accepted. The handle is any free handle. The testbench must not assume which one.
+A write is accepted in cycle 0 and answered with ``wr_resp_valid`` and its handle in cycle 3, unless the write waits in the match stage. It waits while no handle is free, in the cycle after the only free handle (or the only free row of a bank it needs) rejoins the free maps, and in a cycle in which a parity retry in the match stage needs one of the two banks chosen for the write. ``wr_ready`` is a register output and falls when the two-entry input buffer is full. Writes are answered in the order they were accepted. The handle is any free handle. The testbench must not assume which one.
 
-A write sets the reference count of its handle to ``wr_fanout + 1``. The handle stays allocated until that many reads have completed, and is then free again after a quarantine. At most 256 handles are allocated at once with eight to ten data banks. With seven banks, the design's default, only handles 0 to 223 are used and at most 224 are allocated. While all handles are allocated the write waits in the match stage, which holds the first entry of the two-entry input buffer, so one more write is accepted behind it before ``wr_ready`` falls, and the WRITE_STALLS counter counts each cycle of waiting. After a core reset, and until the first read is matched, a write takes the two banks with the most free rows, the lower bank numbers winning ties.
+A write sets the reference count of its handle to ``wr_fanout + 1``. The handle stays allocated until that many reads have completed, and is then free again after a quarantine. At most 256 handles are allocated at once with eight to ten data banks. With seven banks, the design's default, only handles 0 to 223 are used and at most 224 are allocated. While all handles are allocated the write waits in the match stage, which holds the first entry of the two-entry input buffer, so one more write is accepted behind it before ``wr_ready`` falls, and the WRITE_STALLS counter counts each cycle of waiting. After a core reset, and until the first read is accepted, a write takes the two banks with the most free rows, the lower bank numbers winning ties.
 
 Read ports
 ==========
@@ -135,13 +135,13 @@ Requests that meet
    * - A request held in the match stage and a newer request on another port for the same handle
      - Merged when both are in the match stage in the same cycle (the compare uses the handles in that stage, review R1). Every port gets its own correct cell
    * - More groups than idle banks, or two groups whose copies share banks
-     - The assignment serves as many groups as possible. A group that loses stays in the match stage and competes again. Its port's later requests wait behind it. Which group loses is free, but a group that lost in the previous cycle wins ahead of new ones, and ties rotate over the ports
+     - The assignment gives banks to as many groups as possible. A group that loses stays in the match stage and competes again. Its port's later requests wait behind it. Which group loses is free, but a group that lost in the previous cycle wins ahead of new ones, and ties rotate over the ports (a merged group ranks as its lowest-numbered port)
    * - Reads and the write want the same bank
      - The write's two banks are chosen a cycle ahead, forced banks first, then banks that the next requests will not read, then the banks with most free rows. Reads other than parity retries never take them, so a read whose copies both lie in them, or whose free copy another group takes, loses and counts in MATCH_LOSSES. A parity retry wins over the write
    * - Handle h is read in the cycle its neighbour h^1 is written
      - The read returns h's correct cell (directory words hold two handles, review R15)
    * - A read of a handle whose remaining count is zero when it reaches the match (free, in quarantine, or all its reads already matched)
-     - ``rdN_resp_error`` high, no bank read, PROTOCOL_ERRORS +1. The response keeps its normal timing and order
+     - ``rdN_resp_error`` high, no bank read, PROTOCOL_ERRORS +1. The response keeps its normal timing and order. A read whose count the previous cycle's match cleared can still cost another group its bank in that cycle
    * - A merged group with more ports than the remaining count
      - The remaining reads go to the group's ports in ascending port order. The other ports get ``rdN_resp_error`` and PROTOCOL_ERRORS +1 each
    * - Over-reads in flight together with the last legal read
@@ -190,7 +190,7 @@ The ring carries 16-bit words with a valid bit on ``ring_clk``. A frame is exact
 
 Every word leaves ``ring_out`` exactly eight ring cycles after it arrived on ``ring_in``. The slice decrements the hop count of every frame it forwards (modulo 16). A frame whose hop count arrives as zero is taken: the slice performs the access and writes the read data (reads only) and the status into the frame as it leaves. A taken frame is decremented too and leaves with hop count 15, so the next 15 nodes forward it without acting on it. The ring must therefore hold at most 16 nodes that count hops. The status word plays no part in whether a frame is taken. A run of valid words of any length other than three is discarded and not forwarded, and causes no access.
 
-A frame taken while the previous access of this slice is still in its handshake gets status 2 (busy) and causes no access. Frames to one slice whose headers are at least 12 ring cycles apart never see busy while the core clock runs. A frame taken while the core is in reset gets status 3 and causes no access. If the core enters reset while the access of a taken frame is pending, the request is withdrawn and the frame gets status 3. The data word is replaced only for a read with status 1 and is otherwise forwarded unchanged. If the core clock is much slower than 1.176 ns, a frame can leave before its access completes. It then gets status 2, the access stays pending and takes effect later, and frames taken in the meantime get status 2.
+A frame taken while the previous access of this slice is still in its handshake gets status 2 (busy) and causes no access. Frames to one slice whose headers are at least 12 ring cycles apart never see busy while the core clock runs at its rated period. A frame taken while the core is in reset gets status 3 and causes no access. If the core enters reset while the access of a taken frame is pending, the request is withdrawn and the frame gets status 3. The data word is replaced only for a read with status 1 and is otherwise forwarded unchanged. If the core clock is much slower than 1.176 ns, a frame can leave before its access completes. It then gets status 2, the access stays pending and takes effect later, and frames taken in the meantime get status 2.
 
 Registers
 =========
@@ -243,7 +243,7 @@ All registers are 16 bits and live in the core domain. Counters wrap. A ring wri
    * - 0x18
      - INJECT
      - read, write
-     - [7:0] bit of the stored row to flip (0 to 247 cell, 248 to 255 parity), [9:8] copy: 0 off, 1 first, 2 second, 3 both. Applied to the next accepted write and then cleared to 0. A ring write in the cycle the injection is applied wins, and INJECT then holds the written value. Bits [15:10] read 0
+     - [7:0] bit of the stored row to flip (0 to 247 cell, 248 to 255 parity), [9:8] copy: 0 off, 1 first, 2 second, 3 both. A value with copy 1 to 3 is applied to the next accepted write and then cleared to 0. With copy 0 nothing is applied and the value is kept. A ring write in the cycle the injection is applied wins, and INJECT then holds the written value. Bits [15:10] read 0
 
 Resets
 ======
@@ -266,6 +266,6 @@ Each reset input is synchronized in its own domain. A reset input must stay low 
      -
      - edge 4 at the earliest
 
-A transfer accepted at edge 3 after the fall is lost in the reset. A core reset alone empties the buffer: every handle and row is free, counts are zero, and pipelines, counters and INJECT are cleared. The ring node is not affected, and frames taken for this slice get status 3 while the core is in reset. The core's read-data register for the ring is not cleared by the core reset. A frame in its handshake when a core reset starts gets status 1 if the core had acknowledged it and status 3 otherwise, and its access may or may not take effect.
+A transfer accepted at edge 3 after the fall is lost in the reset. A core reset alone empties the buffer: every handle and row is free, counts are zero, and pipelines, counters and INJECT are cleared. The ring node is not affected, and frames taken for this slice get status 3 while the core is in reset. Frames taken up to one core cycle and two ring cycles after the core's window ends can still get status 3. The core's read-data register for the ring is not cleared by the core reset. A frame in its handshake when a core reset starts gets status 1 if the core had acknowledged it and status 3 otherwise, and its access may or may not take effect.
 
-A ring reset alone clears the ring node and its side of the handshake. Core traffic goes on. While the ring node is in reset ``ring_out_valid`` is low and passing frames are lost. An access in progress takes effect as sent or not at all, and never with another address or value. After the window the node ignores ring words until it has seen an idle cycle. An idle cycle that ends at edge 3 counts, so a frame whose header arrives in the first cycle after the window is taken.
+A ring reset alone clears the ring node and its side of the handshake. Core traffic goes on. While the ring node is in reset ``ring_out_valid`` is low and passing frames are lost. An access in progress takes effect as sent or not at all, and never with another address or value. A ring reset needs the core clock running with a period of at most 5 ns. With a slower or stopped core clock, an access that the core has taken but not yet acknowledged can be acknowledged to the first frame taken after the reset, which then gets status 1 and that access's read data, while its own access is not made. After the window the node ignores ring words until it has seen an idle cycle. An idle cycle that ends at edge 3 counts, so a frame whose header arrives in the first cycle after the window is taken.

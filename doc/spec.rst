@@ -68,7 +68,7 @@ Each reset input is synchronized by two flops in its domain, followed by a third
 
 A reset input must stay low for at least 30 ns (six ring cycles). A shorter core reset can end before the ring node has seen it and withdrawn a pending request.
 
-A core reset alone empties the buffer. All handles and rows are free, both counts are zero, and the pipelines, the counters and INJECT are cleared. The core's read-data register for the ring is not reset, because a core reset must not change a value that the ring node is capturing. The ring node keeps running. It sees the core's third reset register through a two-flop synchronizer on ``ring_clk``, answers frames for this slice with status 3 while that shows reset, and drops a request that is still pending.
+A core reset alone empties the buffer. All handles and rows are free, both counts are zero, and the pipelines, the counters and INJECT are cleared. The core's read-data register for the ring is not reset, because a core reset must not change a value that the ring node is capturing. The ring node keeps running. It sees a core flop that follows the third reset register by one cycle through a two-flop synchronizer on ``ring_clk``, answers frames for this slice with status 3 while that shows reset, and drops a request that is still pending.
 
 A ring reset alone clears the ring node and its side of the handshake, and core traffic goes on. While the node is in reset ``ring_out_valid`` is low and passing frames are lost. An access whose request was already in the handshake takes effect as sent or not at all (review R23). After the reset the node ignores ring words until it sees an idle cycle, and it answers frames for this slice with busy until the acknowledge from the core is low.
 
@@ -188,11 +188,11 @@ Groups are ranked in this order:
 - groups that lost in the previous cycle, and replayed requests
 - new groups, in port order starting from a pointer that advances by one port every cycle
 
-A group takes the rank of its highest-ranked request. The assignment serves as many groups as possible, and among the assignments that do, it serves the higher-ranked groups. With four groups of two candidates each, the 16 combinations of copy choices are compared directly, not filled greedily. A group reads copy A unless bank A is needed by the write or by another group that would otherwise lose.
+A group takes the level of its highest-ranked request, and within its level the position of its lowest-numbered port. The assignment gives banks to as many groups as possible, and among the assignments that do, it prefers the higher-ranked groups. With four groups of two candidates each, the 16 combinations of copy choices are compared directly, not filled greedily. A group reads copy A unless bank A is needed by the write or by another group that would otherwise lose.
 
 The write's banks follow one rule. With 7 or 8 banks the free rows add up to exactly twice the free handles, and the allocator keeps every bank's free rows at or below the number of free handles. To keep it so, a bank whose free rows equal the free handles is forced, and the write must take it. At most two banks can be forced, and whenever a handle is free at least two banks have a free row. With 9 or 10 banks there are always at least 64 + 2H free rows for H free handles, more than one bank can hold, and no bank is forced.
 
-The write's two banks are chosen one cycle ahead of the match and registered, so the match cycle only has to keep reads off them. They are ranked forced banks first, then banks that no request in a locate or waiting register can read, then the banks with the most free rows. Ties go by two pointers that move only while reads are being matched, so after reset the lower bank numbers win. Reads other than parity retries never take the write's banks. A read whose copies both lie in them, or whose free copy another group takes, loses and counts in MATCH_LOSSES. A parity retry ranks above the write, which then waits that cycle. The write therefore waits only while no handle is free, or in a cycle in which a retry needs one of its banks. Each cycle of waiting counts in WRITE_STALLS.
+The write's two banks are chosen one cycle ahead of the match and registered, so the match cycle only has to keep reads off them. They are ranked forced banks first, then banks that no request in a locate or waiting register can read, then the banks with the most free rows. Ties go by two pointers that move only while reads are being matched, so after reset the lower bank numbers win. Reads other than parity retries never take the write's banks. A read whose copies both lie in them, or whose free copy another group takes, loses and counts in MATCH_LOSSES. A parity retry ranks above the write, which then waits that cycle. The write waits only while no handle is free, in the cycle after the only free handle (or the only free row of a bank it needs) rejoins the free maps, or in a cycle in which a retry needs one of its banks. Each cycle of waiting counts in WRITE_STALLS.
 
 Choosing the write's banks in the match cycle, after the reads, made the match loop too deep for one cycle (29 gate levels against about 22), and choosing them a cycle later stalled writes near full with handles free. Choosing them a cycle ahead costs read losses instead. The workload run still serves 99.3% of reads in the cycle presented.
 
@@ -212,12 +212,12 @@ Reference counts and free
 
 Each handle has two 3-bit counts, both set to ``wr_fanout + 1`` when its write is matched.
 
-- The **reservation count** is read in the lookup stage. The locate, waiting and match registers keep it up to date with the count that a write sets and with the decrements of every match of the same handle, so a request is checked against the count that all earlier matches left (review R25). It is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
+- The **reservation count** is read in the lookup stage. The locate, waiting and match registers keep it up to date with the count that a write sets and with the decrements of every match of the same handle, so a request is checked against the count that all earlier matches left (review R25). It is checked and decremented in the match stage. A group whose remaining count is zero is refused at once and needs no bank, except that a group whose count the previous cycle's match cleared still takes part in the bank assignment and can keep another group from a bank in that cycle. A group that is given a bank takes as many reads as the count has left, the lowest-numbered ports first, and decrements the count by that number. Its other ports are refused. A refused request gets ``rdN_resp_error`` in its normal response cycle, has no bank read, and counts in PROTOCOL_ERRORS.
 - The **completion count** is decremented in cycle 8 by the number of ports whose response left with the cell, or with the error of a double parity failure. When it steps to zero the handle and its two rows are freed and enter the quarantine.
 
 Two counts are needed because the error flag must leave with the response in cycle 7, while a completion is known in the west only in cycle 8. A single count decremented at completion could not decide the error in time, and a single count decremented at the match would free rows while reads of them are still in flight (review R16). With the reservation taken at the match, reads beyond the fanout are caught before any bank read, so the counts cannot go below zero, and when the completion count reaches zero no read of the handle's rows is left in the pipeline.
 
-A read belongs to the cell that held its handle when the read was accepted. A read accepted before the cycle of the ``wr_resp_valid`` that reallocated its handle is therefore a read beyond the fanout of the previous cell, and is refused even though the new cell's count is nonzero. In the cycle after a write's match, each request for that handle in an input buffer, in the lookup or locate stage, in a waiting or match register, or being accepted in that cycle, is marked and refused at the match. This also keeps the directory word that such a request may have sampled during the write from ever being used. A refused request takes part in no bank assignment.
+A read belongs to the cell that held its handle when the read was accepted. A read accepted before the cycle of the ``wr_resp_valid`` that reallocated its handle is therefore a read beyond the fanout of the previous cell, and is refused even though the new cell's count is nonzero. In the cycle after a write's match, each request for that handle in an input buffer, in the lookup or locate stage, in a waiting or match register, or being accepted in that cycle, is marked and refused at the match. This also keeps the directory word that such a request may have sampled during the write from ever being used. A marked request takes part in no bank assignment.
 
 Freed handles and rows pass a quarantine of Q cycles before they rejoin the free maps. Since nothing in the pipeline refers to a handle once its completion count is zero, the quarantine is a margin that the pipeline model checks, and Q is taken from that model.
 
@@ -227,7 +227,7 @@ Freed handles and rows pass a quarantine of Q cycles before they rejoin the free
    * - Figure
      - Value
    * - Quarantine depth Q
-     - 7 cycles from the count update to the free maps. The release is found in the cycle after the update and registered, and then passes ``QUARANTINE_CYCLES`` = 5 stages, so a handle whose count steps to zero at the end of read cycle 8 is in the free maps from cycle 16. The pipeline model passes at 7 and also at 0 with two counts, so the depth is a margin of one match-to-update depth (5 cycles) and two more
+     - 7 cycles from the count update to the free maps. The release is found in the cycle after the update and registered, and then passes ``QUARANTINE_CYCLES`` = 5 stages, so a handle whose count steps to zero at the end of read cycle 8 is in the free maps from cycle 16, and a write waiting for it takes it in cycle 17. The pipeline model passes at 7 and also at 0 with two counts, so the depth is a margin of one match-to-update depth (5 cycles) and two more
 
 Parity and retry
 ================
@@ -291,9 +291,9 @@ Each phase of the handshake takes at most four ring edges. The core answers with
    * - 12
      - acknowledge low seen, a new request can be raised
 
-The data word follows the header by one edge and enters the last stage at edge 8, which is the latest edge at which the acknowledge is seen. A forwarding delay of eight ring cycles is therefore the shortest that carries the read data in the worst case. The handshake can take a new request at edge 12, so a frame whose header comes 12 ring cycles after the previous one finds it idle even at its header. Its own decision comes three edges later, and those three edges are kept as margin for the phase drift between the clocks. Frames to one slice at least 12 ring cycles apart never see busy while the core clock runs.
+The data word follows the header by one edge and enters the last stage at edge 8, which is the latest edge at which the acknowledge is seen. A forwarding delay of eight ring cycles is therefore the shortest that carries the read data in the worst case. The handshake can take a new request at edge 12, so a frame whose header comes 12 ring cycles after the previous one finds it idle even at its header. Its own decision comes three edges later, and those three edges are kept as margin for the phase drift between the clocks. Frames to one slice at least 12 ring cycles apart never see busy while the core clock runs at its rated period.
 
-The status is written into the frame as it leaves. A frame that is taken while the handshake is not idle gets status 2 (busy) and causes no access. A frame that is taken while the node sees the core in reset gets status 3, which takes precedence over busy. If the core enters reset before it acknowledges, the node drops the request, and the frame gets status 3 while the access may or may not have taken effect. An acknowledged access gets status 1 (done). An access that is still pending when the status word leaves, which needs a stopped core clock, is reported busy and completes later. A read's data word carries the read data only with status 1. Frames with status 2 or 3 keep their data word unchanged.
+The status is written into the frame as it leaves. A frame that is taken while the handshake is not idle gets status 2 (busy) and causes no access. A frame that is taken while the node sees the core in reset gets status 3, which takes precedence over busy. If the core enters reset before it acknowledges, the node drops the request, and the frame gets status 3 while the access may or may not have taken effect. An acknowledged access gets status 1 (done). An access that is still pending when the status word leaves, which needs a core clock well below its rated speed, or stopped, is reported busy and completes later. A read's data word carries the read data only with status 1. Frames with status 2 or 3 keep their data word unchanged.
 
 Registers
 =========
@@ -327,7 +327,7 @@ Modes and scan
 Scan is full, so every flop is a scan flop. The chains are inserted after synthesis and ``scan_out`` is tied low in the RTL.
 
 - There are eight chains. Chains 0 to 6 hold the core domain, about 1,100 flops each at the first estimate, and chain 7 holds the ring domain, about 250 flops. No chain changes clock.
-- The first stage of a synchronizer is followed in its chain by the second stage of the same synchronizer, so its output reaches no other flop and no chain ends on it.
+- No chain ends on a synchronizer flop. A first stage's output also drives the scan input of the next flop in its chain.
 - Clock gates are the kit's integrated clock gate (not SLVT) behind the ``erica_pb_clock_gate`` wrapper, with the test enable on ``scan_en``, so every gated flop shifts.
 - The bank chip enables and the directory read and write enables are held low while ``scan_en`` is high, and shifting does not read or write a macro.
 
@@ -460,7 +460,7 @@ The RTL was frozen at commit f6719dd. Its scan netlist measures 7,382.2 um2 of s
 
 The RTL changed once after freeze, in the read ports. The routed setup report of the first full pass (``runs/05_first_full_pass.rst``, Routed timing) misses by 267.2 ps at the slow corner, and its worst paths run from one port's registered candidate through the matcher and the match result into another port's locate register, input buffer and ``rdN_req_ready``. The match result fanned out into every port's front stages, because the locate stage moved only when the match register was freed. The waiting register was added (see Read pipeline), so the front stages move on registered state and the loop ends at the match registers, the waiting valid flags and the candidates. The latency without contention, the order of responses and the rules for their outcomes are unchanged. A port now accepts one request more behind a held request before ``rdN_req_ready`` falls, and the write's bank ranking also keeps out of the banks of a waiting request. The scan netlist grows from 7,382.2 to 7,485.3 um2 (45 flops per port and their compares), and the outline stays as fixed at freeze, which puts the starting utilization at 56.3%.
 
-The floorplan script places the core at these figures (3,023 sites by 786 rows) and only reports the utilization that the netlist gives. The banks of a column stand 1.08 um apart. Each bank's lowest output pin (``rd_out[0]``) lies 48 nm above its bottom edge, and in the first full pass its M4 wire broke the spacing rule to the bank abutting below in every column, which detailed routing could not mend. No row reaches into the gap, so it is routing space only. A column of four banks is then 190.44 um tall, which leaves 21.78 um at the south for the clock entry, the ring node and the south pins. Each column has a placement keep-out of 2 um. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
+The floorplan script places the core at these figures (3,023 sites by 786 rows) and only reports the utilization that the netlist gives. The banks of a column stand 1.08 um apart. Each bank's lowest output pin (``rd_out[0]``) lies 48 nm above its bottom edge, and in the first full pass its M4 wire broke the spacing rule to the bank abutting below in every column, which detailed routing could not mend. No row reaches into the gap, so it is routing space only. A column of four banks is then 190.44 um tall, which leaves 21.78 um at the south for the clock entry, the ring node and the south pins. Every macro has a halo of 20 sites by 4 rows (1.08 um), and a soft blockage 4 um wide lies outside the halo along each pin edge. Column A is mirrored about its vertical axis (its pins face east), and column B is placed unmirrored (its pins face west). The directory copies stand in a column in the north of the west zone, copy 0 northmost, mirrored so that their pins face east toward the matcher. The read request pins of port N face copy N, and the write port pins take the west edge below the directory column, where write data runs east without crossing a macro.
 
 The zone widths follow from what each zone has to hold.
 
@@ -489,7 +489,7 @@ Signals use M1 to M7, and M8 and M9 carry only power. The macros block M1 to M4.
 Clock structure
 ===============
 
-``core_clk`` enters at the south and splits near the bank columns into two branches. The register branch feeds the core flops. The macro branch feeds all twelve macros (the bank clocks and the directory read and write clocks) and arrives early, at least 45 ps before the registers' mean at the fast corner and about 80 ps at the slow corner.
+``core_clk`` enters at the south and splits near the bank columns into two branches. The register branch feeds the core flops. The macro branch feeds all eleven macros (the bank clocks and the directory read and write clocks) and arrives early, at least 45 ps before the registers' mean at the fast corner and about 80 ps at the slow corner.
 
 The early branch is there for the macros' 50 ps input hold. The fastest launch into a macro pin is an LVT flop at the fast corner with a short wire, about 20 ps, and hold has 8 ps of uncertainty. Against the 10% derate on the macro hold (55 ps), that needs an offset of about 43 ps, so the target is at least 45 ps at the fast corner. The offset comes from buffer delay, which is about 1.8 times slower at the slow corner, hence about 80 ps there. Fixing the same hold with buffers would put hold buffers on about 2,700 macro inputs (264 per bank and 144 per directory copy) in the channels that are already crowded. The cost of the early branch is paid on register-to-macro setup paths, which have the slack (see Timing budget), and macro-to-register paths gain the same amount.
 
