@@ -61,6 +61,9 @@ test-own-checks: $(PLACED_DB) $(CELL_LIST_DIR)/dont_use.txt
 		macros:.bank.column.A.*facing.west pins:.wr_valid.is.on.the.east pins:.east.order \
 		routing:.signal.nets.use.M8 routing:.signal.nets.use.M9 scan:.chain.3.in.the.layout.differs \
 		scan:.*in.no.chain)
+	$(call expect_failure,$(BACKEND_ENV) NUM_CORES=4 TARGETS_DB=$(PLACED_DB) TARGETS_SPEF=$(BUILD)/checks/none.spef \
+	  TARGETS_REPORT=$(BUILD)/checks/clock_targets_placed.rpt openroad -exit -no_init -threads 4 scripts/clock_targets.tcl,clock_targets_unrouted,\
+		has.no.detailed.routing)
 	@echo "own checks fail on their bad inputs"
 
 # CI
@@ -80,6 +83,7 @@ own-checks:
 	       $(addprefix --settings ,flow/config.mk $(FLOORPLAN_SETTINGS)) \
 	  || failed="$$failed layout"; \
 	$(MAKE) check-abstract || failed="$$failed abstract"; \
+	$(MAKE) clock-targets || failed="$$failed clock-targets"; \
 	$(MAKE) test-handoff-checks || failed="$$failed handoff-bad-inputs"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "OWN CHECKS PASS"
@@ -129,6 +133,19 @@ $(ABSTRACT_CHECKS)/abstract_%.tsv: $(VIEWS_DIR)/erica_pb_%.lib $(VIEWS_DIR)/eric
 	@mkdir -p $(@D)
 	$(call abstract_libs,$*) ABSTRACT_SIDE=abstract ABSTRACT_LIB=$< ABSTRACT_OUT=$@ \
 	  sta -no_init -exit scripts/abstract_timing.tcl > $(@D)/abstract_$*.log 2>&1
+	test -s $@
+
+# CLOCK TREE TARGETS
+# The group spread and the match loop skew of doc/spec.rst (Clock tree targets) at SS on the
+# hand-off SPEF. The report gives each figure against its target, and a miss stays in signoff/pending.
+CLOCK_TARGETS := $(BUILD)/checks/clock_targets.rpt
+.PHONY: clock-targets
+clock-targets: $(CLOCK_TARGETS)
+
+$(CLOCK_TARGETS): $(BUILD)/flow/final.odb $(VIEWS_DIR)/erica_pb_slow.lib scripts/clock_targets.tcl flow/loop.tcl flow/erica_pb.sdc
+	@mkdir -p $(@D)
+	$(BACKEND_ENV) NUM_CORES=4 TARGETS_DB=$(BUILD)/flow/final.odb TARGETS_SPEF=$(VIEWS_DIR)/erica_pb_slow.spef TARGETS_REPORT=$@ \
+	  openroad -exit -no_init -threads 4 -log $(@D)/clock_targets.log scripts/clock_targets.tcl || { rm -f $@; exit 1; }
 	test -s $@
 
 .PHONY: check-abstract test-handoff-checks handoff-docs
