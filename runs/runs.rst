@@ -123,3 +123,12 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 0 gcells
      - no routing violation after the ECO's detailed route, DRC on 75 of 374 windows and LVS pass
      - 8,738 cells, 12,016 macros
+   * - ``10_clock_targets.rst``
+     - 740000c, ``make finish views ROUTE_MISSED_TIMING=1`` (release 1.3 rebuilt), then ``make clock-targets`` at 12894ef and after
+     - GDS and views (byte for byte ``release/``); group spread 40.0 ps and match loop skew 140.2 ps at SS, both missed
+     - +13.0, extracted
+     - 0
+     - +2.2 (FF, final report), +9.9 (SS)
+     - 0 gcells
+     - not run (no sign-off run)
+     - 8,738 cells, 12,016 macros

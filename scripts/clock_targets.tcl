@@ -13,15 +13,29 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# An unannotated net would be timed without its wire
+# An unannotated net would be timed without its wire. Unused macro outputs drive nothing and
+# have no parasitics, so only drivers with a load count.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "clock_targets: no annotation count in: $annotation"
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> count listed partial]} {
+    error "clock_targets: no annotation counts in: $annotation"
 }
-if {$unannotated > 0} {
-    error "clock_targets: $unannotated drivers have no parasitics from $::env(TARGETS_SPEF)"
+set lines [expr {$count > 0 ? [split [string trim $listed] \n] : {}}]
+if {[llength $lines] != $count} {
+    error "clock_targets: $count unannotated drivers, but the report lists [llength $lines]"
+}
+set unannotated {}
+foreach line $lines {
+    set pin [get_pins -quiet [string trim $line]]
+    if {$pin eq ""} { error "clock_targets: no pin $line in the annotation report" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+        lappend unannotated [get_full_name $pin]
+    }
+}
+if {[llength $unannotated] > 0 || $partial > 0} {
+    error "clock_targets: [llength $unannotated] loaded drivers and $partial partially have no parasitics from $::env(TARGETS_SPEF): [lrange $unannotated 0 4]"
 }
 
 proc arrival {pin} { return [get_property $pin arrival_max_rise] }

@@ -32,7 +32,7 @@ Figures are from run 09a, timed on parasitics extracted from the routed layout, 
 | IR drop | 3% per rail | 1.93% on VDD, 1.20% on VSS (sign-off `ir`, static, fed at the M9 pins) | run 09a |
 | Power | (workload, measured) | 108.9 mW at TT on the `workload` run (sign-off `power`) | run 09a |
 | Scan | full scan, eight chains, shift at 100 MHz | 8,626 scan flops in chains of 1,207 or 1,208 (0 to 6) and 171 (7); shift simulated through every chain of the final netlist, no control output unknown after reset (own checks) | run 09a |
-| Clock tree | targets in `doc/spec.rst` | insertion delay 688.8 ps at SS and 405.6 ps at FF (targets 500 and 250, missed); macro lead 53.2 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10) | run 09a |
+| Clock tree | targets in `doc/spec.rst` | insertion delay 688.8 ps at SS and 405.6 ps at FF (targets 500 and 250, missed); spread of the register groups' mean arrivals 40.0 ps at SS (target 20, missed); launch to capture skew inside the match loop 140.2 ps at SS, 66.5 ps between flops (target 25, missed); macro lead 53.2 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10) | run 09a; spread and loop skew run 10 (`make clock-targets` on the rebuilt release database) |
 | Port registers' clock skew and clock-pin slew | 5% of the period (58.8 ps) from the mean; 60 ps at a register clock pin at TT | worst port register 43.7 ps from the mean at SS, 34.4 ps at TT, 29.8 ps at FF; worst clock-pin slew 44.3 ps at TT (release 1.2: 129.5 ps) (sign-off `clocks`) | run 09a |
 | Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 09a |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`); the same from one `make signoff` in a clean checkout of 906be38, own checks passing | runs 09a and 09c |
@@ -50,6 +50,7 @@ Closed:
 
 Open:
 - The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250. Three attempts have not met them (`runs/06_match_loop_closure.rst`, `runs/09_clock_leaf.rst`); the latest groups are those farthest from the root, and the balance brings every group to them.
+- The clock tree's group spread and match loop skew targets (`signoff/pending`, `clock_group_spread` and `match_loop_skew`, `runs/10_clock_targets.rst`): 40.0 ps against 20 and 140.2 ps (66.5 ps between flops) against 25 at SS. The groups are balanced by their means on placement estimates and global routes only, and the loop's registers spread over 73 ps inside the spine group alone. No attempt has been made on either.
 - Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
 - The Murphi models agree with the RTL, but were finished after it and have two banks; mutant 30 survives a compare that no reachable cycle uses (`signoff/pending`).
 
@@ -62,6 +63,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the project's checks on good and bad inputs, synthesis and the flow through global placement, `signoff --early` on the placed design, and the floorplan check |
 | `make place` | synthesis, floorplan, pins, power grid, scan and global placement, each stage redone when its inputs change |
 | `make signoff` | the flow to GDS with the ECO stage, the hand-off views, the whole sign-off and the project's own checks on the final netlist and layout (`ECO_REROUTE=0` makes threshold swaps only, `ECO=0` no ECO; `ROUTE_MISSED_TIMING=1` routes a design whose global routes miss the routing stage's setup gate of -25 ps). Release 1.3 needs `make signoff ROUTE_MISSED_TIMING=1`: its global routes read setup -101.8 ps at SS, and the ECO stage closes it |
+| `make clock-targets` | the clock tree's group spread and match loop skew at SS on the final database and its SPEF (`build/checks/clock_targets.rpt`), each against its target in `doc/spec.rst`; part of the own checks, it fails only when it cannot measure, and a missed target stays in `signoff/pending` |
 | `make model` | the Murphi models (outside CI) |
 | `make views` | the LEF, Liberty at SS and FF, SPEF and standalone SDCs in `build/views` |
 | `make handoff-docs FIGURES_RUN=...` | the pin table and the figure tables in `doc/` from the final database |
@@ -74,7 +76,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 | `macros/` | behavioural models of the two SRAM macros |
 | `tb/` | the testbench and its reference model |
 | `flow/` | constraints, cell list, synthesis settings and the physical stages |
-| `scripts/` | the project's own checks (cell list, floorplan, reset, scan shift) |
+| `scripts/` | the project's own checks (cell list, floorplan, reset, scan shift, clock tree targets) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, review table, models |
 | `runs/` | the run table and records, and `signoff.csv`, the figures that sign-off's record check holds the design to |
