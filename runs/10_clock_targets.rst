@@ -11,7 +11,7 @@ How they are measured
 - A register group is the set of registers whose clock path passes one group entry of the tree stage (``clk_*_entry``): the west, spine and east zones and the 15 clock gates, 8,455 registers in 18 groups. The spread is the latest group mean less the earliest.
 - The match loop is the register fence of ``flow/loop.tcl`` (1,287 registers). A pair is a loop register whose output reaches the ``D`` pin of a loop flop or the enable of a loop clock gate, found from the fanin of every such pin (114,090 pairs). The skew of a pair is the launch arrival less the capture arrival. A clock gate captures at its own clock pin.
 
-The script stops with an error on a database without detailed routing, on a driver with a load and no parasitics in the SPEF (the 40 unused directory read-data outputs drive nothing and are passed over), on a register below no group entry, on fewer than 100 loop registers and on a loop with no pair. ``make test`` runs it on the placed database and expects it to fail with ``has no detailed routing``. It did in CI dry run ci20 on commit 12894ef.
+The script stops with an error on a database without detailed routing, on a driver with a load and no parasitics in the SPEF (the 40 unused directory read-data outputs drive nothing and are passed over), on a register below no group entry, on fewer than 100 loop registers and on a loop with no pair. ``make test`` runs it on the placed database and expects it to fail with ``has no detailed routing``. It did in CI dry run ci20 on commit 12894ef. On the final database with a copy of the SPEF that lacks its first three nets, it stopped with ``3 loaded drivers and 0 partially have no parasitics``.
 
 The database (run 10)
 ---------------------
