@@ -219,25 +219,45 @@ if {$lead < 45.0 || $lead > 80.0} {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Setup is left to the tree stage and to the ECO on extracted parasitics. On global-route
-# parasitics every setup move reroutes its nets, so that a pass over 80,000 cells took hours,
-# and those parasitics read slower than the extracted ones.
+# Slew and capacitance first, then setup and hold on global-route parasitics, in rounds. The
+# resizer reroutes each net that it changes on global routes as it goes; each round then
+# legalises the new and resized cells, routes their nets again and reads the figures on global
+# routes. Rounds end once setup is within the margin below or stops improving, and the gate
+# after them judges the result. The time of each round is in 5_1_repair.rpt.
+proc corner_figures {} {
+    set line {}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        append line [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps\n" $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+    return $line
+}
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
-estimate_parasitics -global_routing
+set report [open $reports/5_1_repair.rpt w]
+puts $report "on global routes, before the timing repair:\n[corner_figures]"
+set previous_wns [sta::worst_slack -max]
+for {set round 1} {$round <= 3} {incr round} {
+    set start [clock seconds]
+    repair_timing -setup -setup_margin 15 -repair_tns 100
+    repair_timing -hold -hold_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set wns [sta::worst_slack -max]
+    puts $report "on global routes, after round $round ([expr {([clock seconds] - $start) / 60}] min):\n[corner_figures]"
+    flush $report
+    if {$wns >= -10.0 || $wns - $previous_wns < 5.0} break
+    set previous_wns $wns
+}
+close $report
 check_placement
 
 set report [open $reports/5_1_timing.rpt w]
-foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts $report [format "%-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
-        [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
+puts -nonewline $report [corner_figures]
 close $report
 puts [exec cat $reports/5_1_timing.rpt]
 write_db $results/5_1_grt.odb
