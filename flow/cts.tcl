@@ -312,9 +312,8 @@ puts $report [format "macro lead (ps): %.1f fast, %.1f slow" [macro_lead min] [m
 close $report
 
 # TIMING REPAIR
-# The SDC is read before the estimates, as in run 06, whose routed database the release is built
-# on. The ECO sessions, which set the final timing, read the parasitics first, as sign-off does
-# (runs/08, runs/09).
+# The SDC is read before the estimates, as in runs 06 and 11. The ECO sessions, which set the
+# final timing, read the parasitics first, as sign-off does (runs/08, runs/09).
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -7,8 +7,8 @@ set_thread_count $::env(NUM_CORES)
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
-# The SDC is read here, as in run 06, whose routed database the release is built on; the ECO
-# sessions read the parasitics first, as sign-off does (runs/08, runs/09).
+# The SDC is read here, before any parasitics, as in runs 06 and 11; the ECO sessions read the
+# parasitics first, as sign-off does (runs/08, runs/09).
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

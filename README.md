@@ -10,11 +10,17 @@ The routed block of release 1.3 (run 09a, `runs/09_clock_leaf.rst`), drawn by `s
 
 Release 1.3 is the database of run 09a (`runs/09_clock_leaf.rst`): run 06's routed database (RTL 94aab6b, flow 0c8343c) after the ECO stage of commit 6e585bd, that is its edits (`flow/eco_edit.tcl`), a new detailed route of the whole block (`flow/eco_route.tcl`) and threshold swaps (`flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), then fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`). Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.2's (run 08c). Run 09a was built stage by stage in a copy of the checkout, with the scripts and thread counts that make uses. Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave **SIGNOFF PASS** with 29 checks passing and 5 not applicable (frozen, antenna, levels, faults, record). The ECO's port-register clock buffers now drive a second buffer at each cluster of their registers, which took the worst clock-pin slew at TT from 129.5 ps (release 1.2) to 44.3 ps. No `signoff run --release` was made.
 
-Release 1.3 is signed off from a clean checkout. One `make signoff ROUTE_MISSED_TIMING=1` in a clean clone of commit 906be38, with an empty `build/` and an empty `HOME` (run 09c, `runs/09_clock_leaf.rst`), rebuilt run 09a from synthesis to GDS in 4 h 28 min: run 06's routed database to the checksum, the final report's figures of run 09a, and the views of `release/` byte for byte, then **SIGNOFF PASS** (29 checks passing, the record check holding it to `runs/signoff.csv`) and the own checks passing.
+Release 1.3 was signed off from a clean checkout of commit 906be38, whose routing stage had no setup repair on global routes. One `make signoff ROUTE_MISSED_TIMING=1` in a clean clone of that commit, with an empty `build/` and an empty `HOME` (run 09c, `runs/09_clock_leaf.rst`), rebuilt run 09a from synthesis to GDS in 4 h 28 min: run 06's routed database to the checksum, the final report's figures of run 09a, and the views of `release/` byte for byte, then **SIGNOFF PASS** (29 checks passing, the record check holding it to `runs/signoff.csv`) and the own checks passing.
+
+## State of main
+
+The routing stage changed at commit c3fe739 (issue 22, `runs/11_route_repair.rst`): it now repairs setup on global routes before its gate, where it repaired only slew, capacitance and hold. Release 1.3 was built with `ROUTE_MISSED_TIMING=1` past that gate, on run 06's global routes, which read setup -101.8 ps at SS; `make signoff` without the flag stopped there. From this commit, `make signoff` builds a new database, run 11's: its global routes read +3.5 ps at SS after one round of repair, the gate passes with no flag, and detailed routing ends with 0 violations. Extracted, that routed database reads setup -14.6 ps at SS and hold -5.1 ps at FF before the ECO (run 06's, release 1.3's base: setup -105.6 ps at SS).
+
+What is not done at this commit: run 11 had not finished its ECO stage when this session ended, so it has no final database, views or sign-off run. `release/` and `runs/signoff.csv` still hold release 1.3 (run 09a). A `make signoff` here rebuilds run 11's database and then judges it against them: the rebuilt check compares its views with release 1.3's and the record check its figures with run 09a's, and either may fail until run 11's views are committed as release 1.4 and recorded by `signoff run --record`. Issue 22 stays open until a `make signoff` from a clean checkout ends in SIGNOFF PASS.
 
 ## Targets and results
 
-Figures are from run 09a, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
+Figures are release 1.3's, from run 09a, timed on parasitics extracted from the routed layout, unless a row says otherwise. They are not figures of the database that `make signoff` builds at this commit (see "State of main"). `runs/signoff.csv` holds the figures of its sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -49,6 +55,7 @@ Closed:
 - Hand-off views in `release/` (release 1.3), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 09a; the hand-off checks were seen to fail on their bad inputs on run 09a.
 
 Open:
+- Issue 22: `make signoff` at this commit builds run 11's database, which has not yet been taken through the ECO stage, sign-off and the own checks, and whose views are not in `release/` (see "State of main", `runs/11_route_repair.rst`).
 - The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250. Three attempts have not met them (`runs/06_match_loop_closure.rst`, `runs/09_clock_leaf.rst`); the latest groups are those farthest from the root, and the balance brings every group to them.
 - The clock tree's group spread and match loop skew targets (`signoff/pending`, `clock_group_spread` and `match_loop_skew`, `runs/10_clock_targets.rst`): 40.0 ps against 20 and 140.2 ps (66.5 ps between flops) against 25 at SS. The groups are balanced by their means on placement estimates and global routes only, and the loop's registers spread over 73 ps inside the spine group alone. No attempt has been made on either.
 - Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
@@ -62,7 +69,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flo
 |---|---|
 | `make test` | what CI runs: sign-off's lock, design, bench, coverage and mutants checks, the project's checks on good and bad inputs, synthesis and the flow through global placement, `signoff --early` on the placed design, and the floorplan check |
 | `make place` | synthesis, floorplan, pins, power grid, scan and global placement, each stage redone when its inputs change |
-| `make signoff` | the flow to GDS with the ECO stage, the hand-off views, the whole sign-off and the project's own checks on the final netlist and layout (`ECO_REROUTE=0` makes threshold swaps only, `ECO=0` no ECO; `ROUTE_MISSED_TIMING=1` routes a design whose global routes miss the routing stage's setup gate of -25 ps). Release 1.3 needs `make signoff ROUTE_MISSED_TIMING=1`: its global routes read setup -101.8 ps at SS, and the ECO stage closes it |
+| `make signoff` | the flow to GDS with the ECO stage, the hand-off views, the whole sign-off and the project's own checks on the final netlist and layout (`ECO_REROUTE=0` makes threshold swaps only, `ECO=0` no ECO; `ROUTE_MISSED_TIMING=1` routes a design whose global routes miss the routing stage's gate of -25 ps setup or -10 ps hold, to measure it). The routing stage repairs setup on global routes, and its gate passes without the flag (run 11: +3.5 ps at SS). The database that it builds is not release 1.3's: see "State of main" above |
 | `make clock-targets` | the clock tree's group spread and match loop skew at SS on the final database and its SPEF (`build/checks/clock_targets.rpt`), each against its target in `doc/spec.rst`; part of the own checks, it fails only when it cannot measure, and a missed target stays in `signoff/pending` |
 | `make model` | the Murphi models (outside CI) |
 | `make views` | the LEF, Liberty at SS and FF, SPEF and standalone SDCs in `build/views` |
