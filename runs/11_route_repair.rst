@@ -43,3 +43,20 @@ Run 11 is ``make cts``, then ``make route`` and ``make -j2 finish views``, in th
         fast setup WNS    252.8 ps  TNS        0.0 ps  hold WNS     -5.1 ps  TNS      -14.5 ps
 
   against -105.6 ps at SS on run 06's routed database, the base of release 1.3. The edits moved 23 port registers (17 in run 09a) behind 3 buffers at upstream drivers and 6 at the registers, and the session ended at setup -37.4 ps at SS and hold -10.2 ps at FF on placement estimates (run 09a: -18.2 and -7.9), which the new detailed route and the threshold swaps that follow are there to close.
+- The ECO stage's new detailed route of the whole block (``flow/eco_route.tcl``) ended with 0 violations at its 15th iteration (33,578, 10,260, 9,022, 626, 64, 6, 6, then 1 for seven iterations, then 0), in 1 h 53 min. The swap session (``flow/eco.tcl``) extracted it and read setup -9.5 ps at SS and hold -5.9 ps at FF, and after its 18 threshold swaps setup +14.1 ps at SS and hold -0.8 ps at FF, on the flow's own extraction. The hold swap sessions at FF and TT, the setup swap session at SS and the session that applies the swaps were still to run.
+
+The run was stopped there, at the end of the session, at about 20:20 UTC. It has no final database, no GDS, no views and no sign-off run, and its last figures are the swap session's above, which are not sign-off's. The routing stage's gate and the detailed routes are the parts of issue 22 that this record shows working.
+
+The comments of ``flow/cts.tcl`` and ``flow/route.tcl`` on the order of the SDC and the parasitics were reworded at commit 031d028, after run 11 had hashed its stages; they change no command, but they change the stages' hashes, so a make in run 11's build folder would redo the flow from the tree stage.
+
+What remains for issue 22
+-------------------------
+
+- Finish the flow from run 11's routed database (the ECO's hold, setup and apply sessions, fill, the final report, GDS and views), or rebuild it by ``make finish views``; the routed databases should repeat at 8 threads.
+- Copy the views into ``release/`` as release 1.4, run ``signoff run signoff/erica_pb.toml --record`` and the own checks, and bring the figures in the README, ``doc/`` (``make handoff-docs``), the layout picture and the rows of ``signoff/pending`` (``clock_tree``, ``clock_group_spread``, ``match_loop_skew``, measured on release 1.3) to that database, listing every missed figure.
+- Run ``make signoff`` from a clean checkout of the resulting commit, which must end in SIGNOFF PASS with the own checks passing.
+
+CI dry runs
+-----------
+
+``.ci/run`` passed (exit 0) in a clean clone of commit c3fe739 and again of commit 031d028, each with an empty ``HOME`` and only ``PATH`` and ``CI`` in the environment, beside run 11.

@@ -134,10 +134,10 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 8,738 cells, 12,016 macros
    * - ``11_route_repair.rst``
      - c3fe739, ``make cts``, ``make route`` (no flag), ``make -j2 finish views`` in the working checkout
-     - detailed route (0 violations) and the ECO stage's edits; the gate passes at +3.5 ps on global routes; no final database or sign-off yet
-     - -14.6, extracted, before the ECO (+3.5 on global routes)
-     - -20.1, extracted, before the ECO
-     - -5.1 (FF, extracted, before the ECO)
+     - detailed route (0 violations), the ECO's edits, its detailed route (0 violations) and its first swap session; stopped there, no final database or sign-off
+     - +14.1, the flow's extraction after the first swaps (-14.6 before the ECO; +3.5 on global routes)
+     - 0, the flow's extraction after the first swaps
+     - -0.8 (FF, the flow's extraction, before the hold swaps)
      - 0 gcells
-     - 0 routing violations after 10 iterations
+     - 0 routing violations after 10 iterations, and after 15 in the ECO's route
      - not measured

@@ -16,7 +16,7 @@ Release 1.3 was signed off from a clean checkout of commit 906be38, whose routin
 
 The routing stage changed at commit c3fe739 (issue 22, `runs/11_route_repair.rst`): it now repairs setup on global routes before its gate, where it repaired only slew, capacitance and hold. Release 1.3 was built with `ROUTE_MISSED_TIMING=1` past that gate, on run 06's global routes, which read setup -101.8 ps at SS; `make signoff` without the flag stopped there. From this commit, `make signoff` builds a new database, run 11's: its global routes read +3.5 ps at SS after one round of repair, the gate passes with no flag, and detailed routing ends with 0 violations. Extracted, that routed database reads setup -14.6 ps at SS and hold -5.1 ps at FF before the ECO (run 06's, release 1.3's base: setup -105.6 ps at SS).
 
-What is not done at this commit: run 11 had not finished its ECO stage when this session ended, so it has no final database, views or sign-off run. `release/` and `runs/signoff.csv` still hold release 1.3 (run 09a). A `make signoff` here rebuilds run 11's database and then judges it against them: the rebuilt check compares its views with release 1.3's and the record check its figures with run 09a's, and either may fail until run 11's views are committed as release 1.4 and recorded by `signoff run --record`. Issue 22 stays open until a `make signoff` from a clean checkout ends in SIGNOFF PASS.
+What is not done at this commit: run 11 was stopped inside its ECO stage, after the ECO's detailed route (0 violations) and its first swap session, which read setup +14.1 ps at SS and hold -0.8 ps at FF on the flow's own extraction. It has no final database, views or sign-off run. `release/` and `runs/signoff.csv` still hold release 1.3 (run 09a). A `make signoff` here rebuilds run 11's database and then judges it against them: the rebuilt check compares its views with release 1.3's and the record check its figures with run 09a's, and either may fail until run 11's views are committed as release 1.4 and recorded by `signoff run --record`. Issue 22 stays open until a `make signoff` from a clean checkout ends in SIGNOFF PASS.
 
 ## Targets and results
 
@@ -55,7 +55,7 @@ Closed:
 - Hand-off views in `release/` (release 1.3), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 09a; the hand-off checks were seen to fail on their bad inputs on run 09a.
 
 Open:
-- Issue 22: `make signoff` at this commit builds run 11's database, which has not yet been taken through the ECO stage, sign-off and the own checks, and whose views are not in `release/` (see "State of main", `runs/11_route_repair.rst`).
+- Issue 22: `make signoff` at this commit builds run 11's database, which has not yet been taken through the whole ECO stage, sign-off and the own checks, and whose views are not in `release/`. Its last reading, before the ECO's hold swaps, is hold -0.8 ps at FF on the flow's own extraction (see "State of main", `runs/11_route_repair.rst`).
 - The clock tree's insertion delay targets (`signoff/pending`, `clock_tree`): 688.8 ps at SS and 405.6 ps at FF against 500 and 250. Three attempts have not met them (`runs/06_match_loop_closure.rst`, `runs/09_clock_leaf.rst`); the latest groups are those farthest from the root, and the balance brings every group to them.
 - The clock tree's group spread and match loop skew targets (`signoff/pending`, `clock_group_spread` and `match_loop_skew`, `runs/10_clock_targets.rst`): 40.0 ps against 20 and 140.2 ps (66.5 ps between flops) against 25 at SS. The groups are balanced by their means on placement estimates and global routes only, and the loop's registers spread over 73 ps inside the spine group alone. No attempt has been made on either.
 - Hold at FF is thin: +1.4 ps on `wr_cell[163]` to `u_write.spare[170]`, with the swap stage's 3 ps margin read on the flow's own extraction.
