@@ -18,7 +18,11 @@ Commit c3fe739 adds up to three rounds to the stage's repair on global routes: `
 Run 11
 ------
 
-Run 11 is ``make cts``, then ``make route`` and ``make -j2 finish views``, in the working checkout at commit c3fe739 on a replaced machine, with ``build/`` a link to an empty folder under ``/var/cache``, an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment, at make's thread counts (8 for every stage after placement).
+Run 11 was built by make at 8 threads for every stage after placement, with ``build/`` a link to an empty folder under ``/var/cache``, an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment, over two sessions in one build folder:
+
+- First session, at commit c3fe739: ``make cts``, ``make route`` and ``make -j2 finish views``, stopped at the end of the session in the final stage. The ECO stage had ended by then: its logs show every session run and ``5_3_eco.odb`` written before the final stage started.
+- Commit 031d028 then changed comments only in ``flow/cts.tcl`` and ``flow/route.tcl`` (``git diff c3fe739 031d028 -- flow`` shows comment lines only), which changes the tree and routing stages' hashes.
+- Second session, at commit 550dce2 and its files: make recomputed the stamps (``make build/flow/stamps/eco.sha256``: the tree, routing and ECO stamps changed, no other), the databases of those stages were dated in stage order, and ``5_3_eco.odb`` was removed so that the ECO stage's last sessions ran again at this branch's files. The ECO stage's last five sessions (``flow/eco.tcl``, ``flow/eco_hold.tcl`` at FF and at TT, ``flow/eco_setup.tcl``, ``flow/eco_apply.tcl``) were run on ``5_3_eco_route.odb`` through the stage's own ``run_backend`` calls (``make --eval``), in 10 minutes; then ``make finish views`` (18 minutes), ``signoff run signoff/erica_pb.toml --record`` and ``make own-checks``. The swap session repeated the first session's figures to the tenth of a ps.
 
 - ``make cts`` (synthesis to the tree stage) took 46 minutes. Its summary gives run 06's figures: 72,840 standard cells, 4,719 hold buffers, 790 clock tree cells, SLVT 13.9%.
 - ``make route`` took 2 h 35 min, with no flag. Global routing left 0 overflowing gcells. One round of repair on global routes took 4 minutes and ended the rounds (``5_1_repair.rpt``):
@@ -43,18 +47,62 @@ Run 11 is ``make cts``, then ``make route`` and ``make -j2 finish views``, in th
         fast setup WNS    252.8 ps  TNS        0.0 ps  hold WNS     -5.1 ps  TNS      -14.5 ps
 
   against -105.6 ps at SS on run 06's routed database, the base of release 1.3. The edits moved 23 port registers (17 in run 09a) behind 3 buffers at upstream drivers and 6 at the registers, and the session ended at setup -37.4 ps at SS and hold -10.2 ps at FF on placement estimates (run 09a: -18.2 and -7.9), which the new detailed route and the threshold swaps that follow are there to close.
-- The ECO stage's new detailed route of the whole block (``flow/eco_route.tcl``) ended with 0 violations at its 15th iteration (33,578, 10,260, 9,022, 626, 64, 6, 6, then 1 for seven iterations, then 0), in 1 h 53 min. The swap session (``flow/eco.tcl``) extracted it and read setup -9.5 ps at SS and hold -5.9 ps at FF, and after its 18 threshold swaps setup +14.1 ps at SS and hold -0.8 ps at FF, on the flow's own extraction. The hold swap sessions at FF and TT, the setup swap session at SS and the session that applies the swaps were still to run.
+- The ECO stage's new detailed route of the whole block (``flow/eco_route.tcl``) ended with 0 violations at its 15th iteration (33,578, 10,260, 9,022, 626, 64, 6, 6, then 1 for seven iterations, then 0), in 1 h 53 min. The swap sessions then read, on the flow's own extraction (``5_3_eco.rpt``):
 
-The run was stopped there, at the end of the session, at about 20:20 UTC. It has no final database, no GDS, no views and no sign-off run, and its last figures are the swap session's above, which are not sign-off's. The routing stage's gate and the detailed routes are the parts of issue 22 that this record shows working.
+  .. code-block:: text
 
-The comments of ``flow/cts.tcl`` and ``flow/route.tcl`` on the order of the SDC and the parasitics were reworded at commit 031d028, after run 11 had hashed its stages; they change no command, but they change the stages' hashes, so a make in run 11's build folder would redo the flow from the tree stage.
+      extracted, before the ECO
+        slow    setup WNS     -9.5 ps  TNS      -48.2 ps  hold WNS     10.5 ps  TNS        0.0 ps
+        fast    setup WNS    252.2 ps  TNS        0.0 ps  hold WNS     -5.9 ps  TNS       -6.6 ps
+      after the slew and hold swaps
+        slow    setup WNS     14.1 ps  TNS        0.0 ps  hold WNS     10.5 ps  TNS        0.0 ps
+        fast    setup WNS    252.2 ps  TNS        0.0 ps  hold WNS     -0.8 ps  TNS       -0.8 ps
+      fast corner alone, after its hold swaps: hold WNS 1.3 ps
+      typical corner alone, after its hold swaps: hold WNS 11.5 ps
+      slow corner alone, after its setup swaps: setup WNS 14.1 ps, hold WNS 17.4 ps
+      threshold swaps made on the routed database: 54; the wires of all 75693 routed nets are unchanged
 
-What remains for issue 22
--------------------------
+- The final report (``final_summary.rpt``, extracted parasitics):
 
-- Finish the flow from run 11's routed database (the ECO's hold, setup and apply sessions, fill, the final report, GDS and views), or rebuild it by ``make finish views``; the routed databases should repeat at 8 threads.
-- Copy the views into ``release/`` as release 1.4, run ``signoff run signoff/erica_pb.toml --record`` and the own checks, and bring the figures in the README, ``doc/`` (``make handoff-docs``), the layout picture and the rows of ``signoff/pending`` (``clock_tree``, ``clock_group_spread``, ``match_loop_skew``, measured on release 1.3) to that database, listing every missed figure.
-- Run ``make signoff`` from a clean checkout of the resulting commit, which must end in SIGNOFF PASS with the own checks passing.
+  .. code-block:: text
+
+      corner  setup WNS   setup TNS    hold WNS    hold TNS   macro input hold
+      slow         14.1         0.0        17.3         0.0               59.2
+      fast        252.3         0.0         1.9         0.0               12.1
+
+      corner  registers   macros   macro lead   macro spread
+      slow        688.5    602.7         85.7           95.3
+      fast        405.4    352.5         53.0           55.7
+
+      standard cells 73368, SLVT 13.8%, hold buffers 4995, clock tree cells 818
+
+- The views: the LEF is byte for byte release 1.3's; the Liberty and the standalone SDCs differ. They are release 1.4 in ``release/``.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/erica_pb.toml --record --out build/signoff/full`` on run 11 gave::
+
+    SIGNOFF PASS erica_pb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+in 48 minutes, and wrote its 17 figures to ``runs/signoff.csv`` (setup slack 14.1 ps, hold slack 1.9 ps). From its report: hold +15.1 ps at SS (``wr_cell[184]`` to ``u_write.spare[191]``), +12.4 ps at TT and +1.9 ps at FF (``u_write.store_cell[209]`` to the scan input of ``u_check.completed[54]``) in both modes; port registers' clock skew 43.2 ps from the mean at SS, 34.8 ps at TT and 30.0 ps at FF (limit 58.8 ps); worst clock-pin slew 45.4 ps at TT (limit 60 ps); IR drop 1.93% on VDD and 1.20% on VSS; power 108.9 mW at TT; DRC on 75 of the die's 374 windows. ``make own-checks`` passed: reset, scan shift through all eight chains, cell list (SLVT 13.8%), layout (pin edges and order), clock targets (measured), the abstracts against the block, and each hand-off check on its bad input.
+
+``make clock-targets`` (``build/checks/clock_targets.rpt``) measured, at SS:
+
+.. code-block:: text
+
+    group spread 40.9 ps, target at most 20.0 ps: missed
+    worst launch to capture skew 139.3 ps (g_read[3].u_port.replay_ready$_SDFF_PN0_ to g_read[3].u_port.u_match_gate.u_icg), target at most 25.0 ps: missed
+    worst between flops 67.4 ps (g_read[3].u_port.retry_bank[6]$_SDFFCE_PP0P_ to g_read[0].u_port.candidate[28]$_DFF_P_)
+    pairs over 25 ps: 14686 (14080 between flops)
+    worst loop setup path: slack 28.5 ps, g_read[3].u_port.candidate[39]$_DFF_P_/QN to g_read[3].u_port.u_match_gate.u_icg/ENA, clock skew as timed 224.4 ps
+
+These and the insertion delays stay in ``signoff/pending`` (``clock_group_spread``, ``match_loop_skew``, ``clock_tree``) with run 11's figures.
+
+What was not run
+----------------
+
+No ``make signoff`` from a clean checkout of a commit with this routing stage has been run to its end: here it takes about 6 h 40 min (46 minutes to the tree, 2 h 35 min of routing, 2 h 10 min of ECO, 20 minutes to the views and about an hour of sign-off). The evidence that such a run repeats run 11 is that the tree stage of run 11, from an empty build folder, gave run 06's figures, that the swap session repeated its figures in the second session, and that the LEF came out byte for byte release 1.3's.
 
 CI dry runs
 -----------

@@ -133,11 +133,11 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - not run (no sign-off run)
      - 8,738 cells, 12,016 macros
    * - ``11_route_repair.rst``
-     - c3fe739, ``make cts``, ``make route`` (no flag), ``make -j2 finish views`` in the working checkout
-     - detailed route (0 violations), the ECO's edits, its detailed route (0 violations) and its first swap session; stopped there, no final database or sign-off
-     - +14.1, the flow's extraction after the first swaps (-14.6 before the ECO; +3.5 on global routes)
-     - 0, the flow's extraction after the first swaps
-     - -0.8 (FF, the flow's extraction, before the hold swaps)
+     - c3fe739 to the ECO's detailed route, 550dce2 from its swaps (comment-only change between); make in one build folder, no flag
+     - synthesis to GDS and views (release 1.4), the whole sign-off (SIGNOFF PASS, 29 checks passing) and the own checks (pass); group spread 40.9 ps and match loop skew 139.3 ps at SS, both missed
+     - +14.1, extracted (+3.5 on global routes after their repair, -14.6 extracted before the ECO)
+     - 0
+     - +1.9 (FF, sign-off), +15.1 (SS); every hold item passes
      - 0 gcells
-     - 0 routing violations after 10 iterations, and after 15 in the ECO's route
-     - not measured
+     - 0 routing violations after 10 iterations, and after 15 in the ECO's route; DRC on 75 of 374 windows and LVS pass
+     - 8,739 cells, 12,016 macros
