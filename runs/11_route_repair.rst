@@ -99,6 +99,17 @@ in 48 minutes, and wrote its 17 figures to ``runs/signoff.csv`` (setup slack 14.
 
 These and the insertion delays stay in ``signoff/pending`` (``clock_group_spread``, ``match_loop_skew``, ``clock_tree``) with run 11's figures.
 
+make signoff at def7a23
+-----------------------
+
+After release 1.4 was committed (def7a23), ``make signoff`` in run 11's build folder, with the same environment, redid no stage of the flow (every stamp matched) and ran the whole sign-off and the own checks::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS erica_pb: 30 passed; not applicable: frozen, antenna, levels, faults
+    OWN CHECKS PASS
+
+and make exited 0, in 61 minutes.
+
 What was not run
 ----------------
 
@@ -107,4 +118,4 @@ No ``make signoff`` from a clean checkout of a commit with this routing stage ha
 CI dry runs
 -----------
 
-``.ci/run`` passed (exit 0) in a clean clone of commit c3fe739 and again of commit 031d028, each with an empty ``HOME`` and only ``PATH`` and ``CI`` in the environment, beside run 11.
+``.ci/run`` passed (exit 0) in a clean clone of commit c3fe739, of commit 031d028 and of commit def7a23 (in 51 minutes, beside make signoff), each with an empty ``HOME`` and only ``PATH`` and ``CI`` in the environment, beside run 11.

@@ -134,7 +134,7 @@ One row per run that decided something. Figures are at the SS corner for setup a
      - 8,738 cells, 12,016 macros
    * - ``11_route_repair.rst``
      - c3fe739 to the ECO's detailed route, 550dce2 from its swaps (comment-only change between); make in one build folder, no flag
-     - synthesis to GDS and views (release 1.4), the whole sign-off (SIGNOFF PASS, 29 checks passing) and the own checks (pass); group spread 40.9 ps and match loop skew 139.3 ps at SS, both missed
+     - synthesis to GDS and views (release 1.4), the whole sign-off (SIGNOFF PASS, 29 checks passing) and the own checks (pass), then ``make signoff`` at def7a23 in the same folder (SIGNOFF PASS, 30 with the record check; own checks pass); group spread 40.9 ps and match loop skew 139.3 ps at SS, both missed
      - +14.1, extracted (+3.5 on global routes after their repair, -14.6 extracted before the ECO)
      - 0
      - +1.9 (FF, sign-off), +15.1 (SS); every hold item passes

@@ -10,11 +10,11 @@ The routed block of release 1.4 (run 11, `runs/11_route_repair.rst`), drawn by `
 
 Release 1.4 is the database of run 11 (`runs/11_route_repair.rst`), built by make from synthesis to GDS with the flow of this branch and no flag: the routing stage repairs setup and hold on global routes before its gate (-25 ps setup, -10 ps hold), which its global routes passed at +3.5 ps setup at SS; detailed routing, the ECO stage (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`), fill, the final report and the views (`flow/finish.tcl`, `flow/report.tcl`, `flow/views.tcl`) followed. Its views are in `release/` (the LEF abstract, Liberty at SS and FF for the `func` mode, and a standalone SDC per mode) and replace release 1.3's (run 09a); the LEF is byte for byte release 1.3's. Its full sign-off run (`signoff run --record`, figures in `runs/signoff.csv`) gave **SIGNOFF PASS** with 29 checks passing and 5 not applicable (frozen, antenna, levels, faults, record), and the own checks passed. No `signoff run --release` was made.
 
-Run 11 was built over two sessions in one build folder. Between them, commit 031d028 changed comments only in `flow/cts.tcl` and `flow/route.tcl`; make recomputed the tree, routing and ECO stages' stamps for it, and the ECO stage's last five sessions and the later stages were run at this branch's files, as `runs/11_route_repair.rst` sets out. No `make signoff` from a clean checkout of this branch has been run to its end: it takes about 6 h 40 min here, longer than a session allows next to the other work.
+Run 11 was built over two sessions in one build folder. Between them, commit 031d028 changed comments only in `flow/cts.tcl` and `flow/route.tcl`; make recomputed the tree, routing and ECO stages' stamps for it, and the ECO stage's last five sessions and the later stages were run at this branch's files, as `runs/11_route_repair.rst` sets out. `make signoff` at commit def7a23, in that build folder, redid no stage and ended in **SIGNOFF PASS** (30 checks passing, the record check holding the design to `runs/signoff.csv`) with the own checks passing. No `make signoff` from a clean checkout of this branch has been run to its end: it takes about 6 h 40 min here, longer than a session allows next to the other work.
 
 ## Targets and results
 
-Figures are release 1.4's, from run 11, timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
+Figures are release 1.4's, from run 11 (the flow files of commit 550dce2; release and record committed at def7a23), timed on parasitics extracted from the routed layout, unless a row says otherwise. `runs/signoff.csv` holds the figures of its sign-off run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures are release 1.4's, from run 11, timed on parasitics extracted from the r
 | Clock tree | targets in `doc/spec.rst` | insertion delay 688.5 ps at SS and 405.4 ps at FF (targets 500 and 250, missed); spread of the register groups' mean arrivals 40.9 ps at SS (target 20, missed); launch to capture skew inside the match loop 139.3 ps at SS, 67.4 ps between flops (target 25, missed); macro lead 53.0 ps at FF (45 to 80); macro input hold 12.1 ps at FF (at least 10) | run 11 (final report and `make clock-targets`) |
 | Port registers' clock skew and clock-pin slew | 5% of the period (58.8 ps) from the mean; 60 ps at a register clock pin at TT | worst port register 43.2 ps from the mean at SS, 34.8 ps at TT, 30.0 ps at FF; worst clock-pin slew 45.4 ps at TT (sign-off `clocks`) | run 11 |
 | Timing abstracts | agree with the block | setup and hold within 2 ps, clock to output within 15 ps at SS and FF (own checks) | run 11 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`), own checks passing | run 11 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passing, 5 not applicable (`signoff run --record`), own checks passing; then `make signoff` at def7a23 in the same build folder: SIGNOFF PASS, 30 checks passing with the record check, own checks passing | run 11 |
 
 ## What is closed and what is open
 
@@ -45,7 +45,7 @@ Closed:
 - Testbench of twelve runs written from the specification, with a transaction-level reference model. Bench, coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20 in control logic) pass in CI.
 - Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, setup and hold repair on global routes before the routing stage's gate, and a router that stops on its own. On run 11 the repair took the global routes from setup -98.6 ps and hold -17.4 ps to +3.5 ps at SS and +9.8 ps at FF in one round, and `make` passes the gate without a flag (issue 22).
 - The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). A moved port register hangs on a buffer at its cluster, fed from a buffer at the upstream net's driver (`runs/09_clock_leaf.rst`). On run 11 it took setup at SS from -14.6 ps to +14.1 ps and hold at FF from -5.1 ps to +1.9 ps (extracted), and closed slew and capacitance, the port registers' clock skew and clock-pin slew, and the macro input hold margin.
-- Sign-off of release 1.4: SIGNOFF PASS with the own checks passing, on run 11 (`signoff run --record`).
+- Sign-off of release 1.4: SIGNOFF PASS with the own checks passing, on run 11 (`signoff run --record`), and again from `make signoff` at def7a23 in run 11's build folder.
 - Hand-off views in `release/` (release 1.4), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 11; the hand-off checks were seen to fail on their bad inputs on run 11.
 
 Open:
