@@ -113,7 +113,12 @@ and make exited 0, in 61 minutes.
 What was not run
 ----------------
 
-No ``make signoff`` from a clean checkout of a commit with this routing stage has been run to its end: here it takes about 6 h 40 min (46 minutes to the tree, 2 h 35 min of routing, 2 h 10 min of ECO, 20 minutes to the views and about an hour of sign-off). The evidence that such a run repeats run 11 is that the tree stage of run 11, from an empty build folder, gave run 06's figures, that the swap session repeated its figures in the second session, and that the LEF came out byte for byte release 1.3's.
+No ``make signoff`` from a clean checkout of a commit with this routing stage has been run to its end: here it takes about 6 h 40 min (46 minutes to the tree, 2 h 35 min of routing, 2 h 10 min of ECO, 20 minutes to the views and about an hour of sign-off). The evidence that such a run repeats run 11:
+
+- ``make cts`` in a clean clone of def7a23, with an empty build folder and an empty ``HOME`` (1 h 03 min, beside nothing else), gave ``3_place.odb`` and ``4_cts.odb`` identical to run 11's by SHA-256 (``da5f2ba0...`` and ``f4c2becc...``); the synthesis netlists differ only in the checkout's path inside the ``src`` attributes.
+- The tree stage of run 11, from an empty build folder, gave run 06's figures; the ECO's swap session repeated its figures in the second session; the LEF came out byte for byte release 1.3's.
+
+The routing, ECO and final stages were not repeated from a clean clone.
 
 CI dry runs
 -----------
