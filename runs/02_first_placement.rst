@@ -38,4 +38,4 @@ The failing endpoints, grouped by start and end register (``report_checks`` over
 
 By the plan's classes (review R8): bank to stage-5 register +456 ps, register to bank +378 ps, register to directory +175 ps, input to register +62 ps, register to output +203 ps. The directory-to-register class fails because the write's bank choice, made a cycle ahead (review R21), ranks the banks that the locate stage's requests can read, and so starts at the directory macro's output. The match loop (``locate_handle`` to the match register) and the completion path inside the reference counts (``arrived`` to ``complete``) are the other two deep classes.
 
-What follows: the RTL is changed for these classes before the clock tree is built (issue target: no worse than -59 ps placed). The hold figure rests on ideal clocks and is not judged here.
+What follows: the RTL is changed for these classes before the clock tree is built (target: no worse than -59 ps placed). The hold figure rests on ideal clocks and is not judged here.

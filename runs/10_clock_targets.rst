@@ -85,4 +85,4 @@ Setup in the loop still closes: its worst path keeps 29.3 ps at SS, and the bloc
 Not done
 --------
 
-No layout was changed, as the issue asked. Meeting the two targets would need the loop's registers balanced as a set of their own at the tree stage and a balance on the routed clock wires. Neither was tried. The skew is taken with late arrivals at both ends. As timed, a path sees a late launch and an early capture less the common path credit, which the last line of the report gives for the loop's worst path only.
+No layout was changed. Meeting the two targets would need the loop's registers balanced as a set of their own at the tree stage and a balance on the routed clock wires. Neither was tried. The skew is taken with late arrivals at both ends. As timed, a path sees a late launch and an early capture less the common path credit, which the last line of the report gives for the loop's worst path only.

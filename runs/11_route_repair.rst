@@ -1,7 +1,7 @@
 Setup repair on global routes, and the routing stage's gate without a flag
 ==========================================================================
 
-``make signoff`` from a clean checkout of commit f775a7c stopped at the routing stage (issue 22)::
+``make signoff`` from a clean checkout of commit f775a7c stopped at the routing stage::
 
     fast setup WNS    240.8 ps  TNS        0.0 ps  hold WNS      9.8 ps  TNS        0.0 ps
     Error: route.tcl, 251 timing is not near closure at global route (setup -101.8 ps, hold 9.8 ps)

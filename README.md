@@ -43,7 +43,7 @@ Closed:
 - Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), integration notes (`doc/integration.rst`), timing exceptions (`doc/timing_exceptions.rst`), cell list (`doc/cell_list.rst`) and the review table (`doc/design_review.rst`, findings R1 to R27).
 - RTL at full size with `NUM_BANKS` = 7, frozen at f6719dd and changed once since, at 94aab6b, with run 05's setup report as the reason. The change was reviewed (R26) and the bench gained runs for it.
 - Testbench of twelve runs written from the specification, with a transaction-level reference model. Bench, coverage (100% of lines and branches) and mutants (29 of 30, 20 of 20 in control logic) pass in CI.
-- Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, setup and hold repair on global routes before the routing stage's gate, and a router that stops on its own. On run 11 the repair took the global routes from setup -98.6 ps and hold -17.4 ps to +3.5 ps at SS and +9.8 ps at FF in one round, and `make` passes the gate without a flag (issue 22).
+- Every physical stage to GDS, with the outline fixed at freeze, a gap between the banks of a column, placement parasitics fitted to extraction, setup and hold repair on global routes before the routing stage's gate, and a router that stops on its own. On run 11 the repair took the global routes from setup -98.6 ps and hold -17.4 ps to +3.5 ps at SS and +9.8 ps at FF in one round, and `make` passes the gate without a flag.
 - The ECO stage on the routed database (`flow/eco_edit.tcl`, `flow/eco_route.tcl`, `flow/eco.tcl`, `flow/eco_hold.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`). Every ECO session, the final report and the timing views now read the SPEF before the SDC, as sign-off does, so the port budgets count from the same reference register and the flow's slack equals sign-off's (`runs/08_eco_order.rst`). A moved port register hangs on a buffer at its cluster, fed from a buffer at the upstream net's driver (`runs/09_clock_leaf.rst`). On run 11 it took setup at SS from -14.6 ps to +14.1 ps and hold at FF from -5.1 ps to +1.9 ps (extracted), and closed slew and capacitance, the port registers' clock skew and clock-pin slew, and the macro input hold margin.
 - Sign-off of release 1.4: SIGNOFF PASS with the own checks passing, on run 11 (`signoff run --record`), and again from `make signoff` at def7a23 in run 11's build folder.
 - Hand-off views in `release/` (release 1.4), checked against the block (own checks), the pin table (`doc/pin_order.csv`) and the figure tables in `doc/`, all from run 11; the hand-off checks were seen to fail on their bad inputs on run 11.
